@@ -161,6 +161,9 @@ module gv_ring_host (
         end
       end else if (ring_out_valid !== 1'b0) begin
         error("ring_out_valid unknown");
+      end else if (ring_out_data !== 16'h0000) begin
+        // The host sends 0 with every idle word, and every node passes it on
+        error($sformatf("idle word at ring_out carries %h", ring_out_data));
       end
       while (in_flight.size() > 0 && in_flight[0].cycle + latency < cycle) begin
         arrival = in_flight.pop_front();

@@ -875,6 +875,50 @@ module gv_tile_tb;
       reg_check(9'(ADDRESS_SLOT + 4 * s));
 
     sweep_draws();
+    sweep_slots();
+  endtask
+
+  // Random vectors, one in SLOTS cycles, each bit toggling with probability
+  // 1 / 2^toggle_shift
+  task automatic push_spaced(int count, int toggle_shift);
+    for (int k = 0; k < count; k++) begin
+      push_traffic(1, 100, toggle_shift);
+      push_idle(SLOTS - 1);
+    end
+  endtask
+
+  // Random selects on every slot input, then every slot as handshake and as pulse
+  task automatic sweep_slots();
+    logic [31:0] word;
+
+    drain();
+    set_all_probabilities(8'hFF);
+    for (int configuration = 0; configuration < 24; configuration++) begin
+      drain();
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, PROTOCOL_BUS, 1'b1, 8'hFF, 8'd0, random_below(128), random_below(96),
+                 random_below(96), random_below(96), random_below(96), random_below(96),
+                 random_below(96), random_below(96));
+      settle();
+      push_spaced(6, 1);
+    end
+
+    drain();
+    for (int k = 0; k < GENERATORS; k++) begin
+      word = random32();
+      reg_write(9'(ADDRESS_PROB + k), (k % 2 == 0) ? 32'h0000_0000 : word, 1'b0);
+    end
+    set_spread_slots(PROTOCOL_HANDSHAKE, 8'hFF);
+    settle();
+    push_spaced(120, 2);
+
+    drain();
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(s, PROTOCOL_PULSE, 1'b1, 8'hFF, 8'(1 + s % 6), (8 * s) % 96, 0, 0, 0, 0, 0, 0, 0);
+    settle();
+    push_spaced(120, 2);
+    drain();
+    check_all_counters();
   endtask
 
   // Every bit toggles in every sample, so each record shows the unknown flags
@@ -1240,6 +1284,36 @@ module gv_tile_tb;
     push_traffic(200, 70, 1);
     drain();
 
+    // A history sample neither counts toward a pulse spacing nor restarts it.
+    // Toggle, one quiet sample, disable and enable, history, one quiet sample,
+    // toggle: the distance is 3, below the spacing of 4.
+    quiesce();
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(s, PROTOCOL_PULSE, 1'b1, 8'h01, 8'd4, s, 0, 0, 0, 0, 0, 0, 0);
+    set_all_probabilities(8'h00);
+    settle();
+    last = '0;
+    present(last);
+    present(last);
+    last[SLOTS-1:0] = '1;
+    present(last);
+    present(last);
+    quiesce();
+    enable_tile(1'b0);
+    enable_tile(1'b1);
+    present(last);
+    if (!model.last_was_history)
+      fail("model: no history sample after re-enable");
+    present(last);
+    last[SLOTS-1:0] = '0;
+    present(last);
+    for (int s = 0; s < SLOTS; s++)
+      expect_record(s, 3'b001, "toggle at distance 3 across a history sample");
+    drain();
+    set_spread_slots(PROTOCOL_BUS, 8'hFF);
+    set_all_probabilities(8'hFF);
+    settle();
+
     // Toggle the enable between bursts, with a stalling receiver
     ready_mode = READY_PERIODIC;
     ready_period = 3;
@@ -1413,15 +1487,37 @@ module gv_tile_tb;
     model.write(9'(ADDRESS_PROB + 5), 32'h7777_1111);
     reg_check(9'(ADDRESS_PROB + 5));
 
+    // -- Resets at several phases of a read ----------------------------------
+    // The first pass starts the read; the reset lands before, during or after
+    // the answer crosses back. The read afterwards returns the current value.
+    for (int k = 0; k < 24; k++) begin
+      host.send(host.header_of(TILE_NODE, 1'b0, address), 32'h0, 1, 1'b0, packet);
+      #(1.0 + 1.7 * k);
+      if (k % 3 != 2)
+        core_reset(40.0);
+      else
+        ring_reset(40.0);
+      host.await(packet);
+      ring_cycles_wait(2);
+      host.read(TILE_NODE, address, data);
+      if (data !== model.read(address))
+        fail($sformatf("read after a reset at phase %0d returned %h, expected %h", k, data,
+                       model.read(address)));
+      if (k % 3 != 2)
+        reg_write(address, 32'h1234_0000 + k);
+    end
+
     // -- Pulse counters return to 255 under a reset with the clock stopped ---
     // Every slot toggled in its last sample, so a counter that missed the reset
     // makes the first toggle afterwards too close.
     for (int s = 0; s < SLOTS; s++)
       set_slot(s, PROTOCOL_PULSE, 1'b1, 8'h01, 8'd255, s, 0, 0, 0, 0, 0, 0, 0);
-    settle();
+    enable_tile(1'b1);
     present('0);
     present('1);
     present('0);
+    if (model.toggle_count[0] !== 8'h00)
+      fail("model: pulse counters not restarted before the reset");
     drain();
     clk_cycles_wait(300);
     core_reset(40.0);
@@ -1471,9 +1567,9 @@ module gv_tile_tb;
     power_up();
     set_spread_slots(PROTOCOL_BUS, 8'hFF);
     set_all_probabilities(8'hFF);
-    reg_write(9'(ADDRESS_SLOT + 4 * 2 + 3), 32'h0000_FFFE, 1'b0);
-    reg_write(9'(ADDRESS_SLOT + 4 * 3 + 2), 32'h0000_FFFD, 1'b0);
-    reg_write(9'(ADDRESS_SLOT + 4 * 4 + 1), 32'h0000_FFFF, 1'b0);
+    for (int s = 0; s < SLOTS; s++)
+      for (int k = 1; k < 4; k++)
+        reg_write(9'(ADDRESS_SLOT + 4 * s + k), 32'h0000_FFF0 | 32'(s), 1'b0);
     enable_tile(1'b1);
 
     // Sustained overload: every slot flags, the receiver takes one in three
