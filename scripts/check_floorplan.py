@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py    Placed tile against floorplan and scan targets
+# check_floorplan.py    Placed or routed tile against floorplan and scan targets
 # ---------------------------------------------------------------------------
-"""Hold a placed level's DEF and its flow settings to the floorplan and scan
-targets. Any file that is missing and any line that is not understood is a
-failure, never a pass."""
+"""Hold a placed or routed tile DEF and its flow settings to the floorplan and
+scan targets. Any file that is missing and any line that is not understood is
+a failure, never a pass."""
 
 import argparse
 import os
@@ -14,6 +14,7 @@ import sys
 
 # Targets of the specification for the tile
 TARGET_UTILIZATION = 0.64
+START_TOLERANCE = 0.01
 TARGET_ASPECT = 1.5
 TARGET_TOP_LAYER = "M6"
 TARGET_CHAIN_LENGTH = 1500
@@ -22,6 +23,9 @@ TARGET_CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "ring_clk"
 ASPECT_TOLERANCE = 0.01
 EDGE_TOLERANCE = 0.5
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+FILLERS = ("FILLER", "DECAP")
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+WIRE_WORDS = {"(", ")", "NEW", "RECT", "MASK", "VIRTUAL", "+", "SHAPE", "STYLE", "TAPER", "TAPERRULE"}
 
 
 class CheckError(Exception):
@@ -51,6 +55,7 @@ def read_settings(settings, kit):
         "}\n"
         "puts \"kit\\tlefs\\t[kit_cell_lefs $synth(vt)]\"\n"
         "puts \"kit\\trow_height\\t$kit(row_height)\"\n"
+        "puts \"kit\\ttech_lef\\t$kit(tech_lef)\"\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
@@ -68,6 +73,25 @@ def setting(values, array, key):
     if (array, key) not in values:
         raise CheckError(f"setting {array}({key}) is missing")
     return values[(array, key)]
+
+
+def lef_vias(path):
+    vias = {}
+    via = None
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if words[:1] == ["VIA"] and len(words) >= 2:
+            via = words[1]
+            vias[via] = set()
+        elif via and words[:1] == ["LAYER"] and len(words) >= 2:
+            layer = words[1].rstrip(";")
+            if layer in LAYERS:
+                vias[via].add(layer)
+        elif via and words[:2] == ["END", via]:
+            via = None
+    if not vias:
+        raise CheckError(f"no vias in {path}")
+    return vias
 
 
 def macro_sizes(lef_files):
@@ -146,15 +170,23 @@ def placement(words):
     return None
 
 
-def wire_layers(words):
+def wire_layers(words, vias):
+    """Metal layers of a net's wires and of the vias placed on them."""
     layers = set()
     for at, word in enumerate(words[:-1]):
         if word in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD", "NOSHIELD") and words[at + 1] != "(":
             layers.add(words[at + 1])
+        elif word == ")" and words[at + 1] not in WIRE_WORDS and not words[at + 1].lstrip("-").isdigit():
+            if words[at + 1] not in vias:
+                raise CheckError(f"unknown via {words[at + 1]} in net {words[1]}")
+            layers |= vias[words[at + 1]]
     return layers
 
 
-def read_def(path):
+def read_def(path, vias, placed=True):
+    """Read a DEF. With placed False, components may lack a location, as in
+    the floorplan's DEF."""
+    vias = dict(vias)
     design = {"components": {}, "pins": {}, "rows": [], "wire_layers": set(), "supply_layers": set()}
     section = None
     simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS", "GCELLGRID"}
@@ -171,17 +203,26 @@ def read_def(path):
         elif section == "PROPERTYDEFINITIONS" or (section and head == "-" and len(words) > 1):
             if section == "COMPONENTS":
                 where = placement(words)
-                if where is None:
+                if where is None and placed:
                     raise CheckError(f"component {words[1]} is not placed")
                 design["components"][words[1]] = (words[2], where)
+            elif section == "VIAS":
+                if "LAYERS" in words:
+                    at = words.index("LAYERS")
+                    vias[words[1]] = {layer for layer in words[at + 1:at + 4] if layer in LAYERS}
+                else:
+                    vias[words[1]] = {words[at + 1] for at, word in enumerate(words[:-1])
+                                      if word in ("RECT", "POLYGON") and words[at + 1] in LAYERS}
+                if not vias[words[1]]:
+                    raise CheckError(f"via {words[1]} has no metal layer")
             elif section == "PINS":
                 layers = [words[at + 1] for at, word in enumerate(words) if word == "LAYER"]
                 use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
                 design["pins"][words[1]] = (use, layers, placement(words))
             elif section == "NETS":
-                design["wire_layers"] |= wire_layers(words)
+                design["wire_layers"] |= wire_layers(words, vias)
             elif section == "SPECIALNETS":
-                design["supply_layers"] |= wire_layers(words)
+                design["supply_layers"] |= wire_layers(words, vias)
         elif section:
             raise CheckError(f"unparsed line in {section}: {' '.join(words[:8])}")
         elif head in sections:
@@ -238,7 +279,8 @@ def run(arguments):
     values = read_settings(arguments.settings, arguments.kit)
     sizes = macro_sizes(setting(values, "kit", "lefs").split())
     row_height = float(setting(values, "kit", "row_height"))
-    design = read_def(arguments.def_file)
+    vias = lef_vias(setting(values, "kit", "tech_lef"))
+    design = read_def(arguments.def_file, vias)
     chains = read_chains(arguments.chains)
     synchronizers = read_text(arguments.synchronizers).split()
     edges = port_edges(arguments.interface)
@@ -252,18 +294,39 @@ def run(arguments):
     check("aspect setting", float(setting(values, "floorplan", "aspect")) == TARGET_ASPECT,
           setting(values, "floorplan", "aspect"))
 
-    # Utilization
+    # Utilization, taps counted as at placement, fillers and decaps not
     missing = {master for master, _ in design["components"].values() if master not in sizes}
     if missing:
         raise CheckError(f"no size for {sorted(missing)[:3]}")
-    cell_area = sum(sizes[master] for master, _ in design["components"].values())
+    cell_area = sum(sizes[master] for master, _ in design["components"].values() if not master.startswith(FILLERS))
     core_area = sum(width / dbu * row_height for width in design["rows"])
     utilization = cell_area / core_area
     ceiling = float(setting(values, "place", "max_utilization"))
     check("utilization setting", float(setting(values, "floorplan", "utilization")) == TARGET_UTILIZATION,
           setting(values, "floorplan", "utilization"))
-    check("placed utilization", TARGET_UTILIZATION <= utilization <= ceiling,
+    check("cell utilization", TARGET_UTILIZATION <= utilization <= ceiling,
           f"{100 * utilization:.1f}% of {core_area:.0f} um2, window {100 * TARGET_UTILIZATION:.0f} to {100 * ceiling:.0f}%")
+
+    # Starting utilization, with the growth of the scan swap
+    if arguments.floorplan_def:
+        start = read_def(arguments.floorplan_def, vias, placed=False)
+        start_core = sum(width / start["units"] * row_height for width in start["rows"])
+        start_area = 0.0
+        for name, (master, _) in start["components"].items():
+            if master.startswith(PHYSICAL):
+                continue
+            twin = re.sub(r"^DFFHQNx([123])_", r"SDFHx\1_", master)
+            plain = name.replace("\\", "")
+            if any(plain.startswith(prefix + ".") for prefix in synchronizers):
+                twin = master
+            for kind in (master, twin):
+                if kind not in sizes:
+                    raise CheckError(f"no size for {kind}")
+            start_area += sizes[twin]
+        start_utilization = start_area / start_core
+        check("starting utilization", abs(start_utilization - TARGET_UTILIZATION) <= START_TOLERANCE,
+              f"{100 * start_utilization:.1f}% of {start_core:.0f} um2, target {100 * TARGET_UTILIZATION:.0f}%"
+              f" +/- {100 * START_TOLERANCE:.0f}")
 
     # Pin sides and layers
     layers = {"south": setting(values, "floorplan", "pin_layer_ns"),
@@ -326,6 +389,7 @@ def run(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--kit", default="flow/common/kit.tcl")
     parser.add_argument("--chains", required=True)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_top_floorplan.py    Placed top against its floorplan targets
+# check_top_floorplan.py    Placed or routed top against its floorplan targets
 # ---------------------------------------------------------------------------
 
 import argparse
@@ -11,12 +11,16 @@ import sys
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SIGNAL_TOP = "M7"
+SUPPLY_ONLY = ("M8", "M9")
 MAX_CHANNEL_UM = 10.0
 MAX_UTILIZATION = 0.70
 TILE_COUNT = 8
 TILE_COLUMNS = 4
 SRAM_ROLES = ("tag", "log0", "log1")
 UPRIGHT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+SRAM_ORIENTS = ("R0", "MY")
+TILE_ORIENT = "R0"
+WIRE_WORDS = {"(", ")", "NEW", "RECT", "MASK", "VIRTUAL", "+", "SHAPE", "STYLE", "TAPER", "TAPERRULE", ";"}
 ALL_ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 FILL_PREFIXES = ("FILLER", "DECAP")
 
@@ -78,6 +82,24 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_vias(path):
+    vias = {}
+    via = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                via = words[1]
+                vias[via] = set()
+            elif via and len(words) >= 2 and words[0] == "LAYER" and words[1].rstrip(";") in LAYERS:
+                vias[via].add(words[1].rstrip(";"))
+            elif via and words[:2] == ["END", via]:
+                via = None
+    if not vias:
+        raise CheckError(f"no vias in {path}")
+    return vias
+
+
 # ---------------------------------------------------------------------------
 # DEF
 # ---------------------------------------------------------------------------
@@ -114,10 +136,25 @@ def statements(lines):
         raise CheckError(f"DEF statement not closed: {' '.join(text)[:80]}")
 
 
-def read_def(path):
+def route_layers(text, vias):
+    """Metal layers of a net's wires and of the vias placed on them."""
+    layers = set(ROUTE_LAYER.findall(text))
+    words = text.split()
+    for at, word in enumerate(words[:-1]):
+        following = words[at + 1]
+        if word == ")" and following not in WIRE_WORDS and not following.lstrip("-").isdigit():
+            if following not in vias:
+                raise CheckError(f"unknown via {following} in net {words[1]}")
+            layers |= vias[following]
+    return layers
+
+
+def read_def(path, vias):
     with open(path) as stream:
         lines = stream.read().splitlines()
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "signal_layers": set()}
+    vias = dict(vias)
+    design = {"units": None, "die": None, "components": {}, "pins": {}, "signal_layers": set(),
+              "supply_layers": {}}
     for line in lines:
         words = line.split()
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -169,9 +206,26 @@ def read_def(path):
                 raise CheckError(f"pin {pin['name']}: field not understood: {part}")
         design["pins"][pin["name"]] = pin
 
+    if any(line.startswith("VIAS ") for line in lines):
+        for text in statements(section(lines, "VIAS")):
+            words = text.split()
+            if "LAYERS" in words:
+                at = words.index("LAYERS")
+                layers = {layer for layer in words[at + 1:at + 4] if layer in LAYERS}
+            else:
+                layers = {words[at + 1] for at, word in enumerate(words[:-1]) if word == "RECT" and words[at + 1] in LAYERS}
+            if words[0] != "-" or not layers:
+                raise CheckError(f"via not understood: {text[:100]}")
+            vias[words[1]] = layers
+    if any(line.startswith("SPECIALNETS ") for line in lines):
+        for text in statements(section(lines, "SPECIALNETS")):
+            match = re.search(r"\+ USE (\w+)", text)
+            use = match.group(1) if match else "SIGNAL"
+            for layer in route_layers(text, vias):
+                design["supply_layers"].setdefault(layer, set()).add(use)
     if any(line.startswith("NETS ") for line in lines):
         for text in statements(section(lines, "NETS")):
-            design["signal_layers"].update(ROUTE_LAYER.findall(text))
+            design["signal_layers"].update(route_layers(text, vias))
     return design
 
 
@@ -242,10 +296,13 @@ def check(args):
     cell_lefs = sorted(glob.glob(os.path.join(args.cell_lefs, "asap7sc7p5t_28_*_1x_*.lef")))
     if not cell_lefs:
         raise CheckError(f"no cell LEFs in {args.cell_lefs}")
+    tech_lefs = glob.glob(os.path.join(args.cell_lefs, "asap7_tech_*.lef"))
+    if len(tech_lefs) != 1:
+        raise CheckError(f"{len(tech_lefs)} technology LEFs in {args.cell_lefs}")
 
     settings = read_settings(args.settings)
     sizes, classes = read_lef_sizes([args.tile_lef, args.sram_lef] + cell_lefs)
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, read_lef_vias(tech_lefs[0]))
     tile_master = setting(settings, "floorplan(tile_master)")
     sram_master = setting(settings, "floorplan(sram_master)")
     for master in (tile_master, sram_master):
@@ -265,9 +322,12 @@ def check(args):
         if layer_index(layer) > layer_index(SIGNAL_TOP):
             failures.append(f"settings: south pin layer {layer} above {SIGNAL_TOP}")
     orients = setting(settings, "floorplan(sram_orient)")
-    for role, orient in zip(orients[0::2], orients[1::2]):
-        if orient not in UPRIGHT.values():
-            failures.append(f"settings: SRAM {role} orientation {orient}")
+    sram_orients = dict(zip(orients[0::2], orients[1::2]))
+    if sorted(sram_orients) != sorted(SRAM_ROLES) or len(orients) != 2 * len(SRAM_ROLES):
+        failures.append(f"settings: SRAM orientations {orients}")
+    for role, orient in sram_orients.items():
+        if orient not in SRAM_ORIENTS:
+            failures.append(f"settings: SRAM {role} orientation {orient}, not {' or '.join(SRAM_ORIENTS)}")
 
     # Placement status
     components = design["components"]
@@ -293,6 +353,14 @@ def check(args):
         raise CheckError(f"tiles found: {sorted(tiles)}")
     if sorted(srams) != sorted(SRAM_ROLES):
         raise CheckError(f"SRAMs found: {sorted(srams)}")
+    for role, sram in srams.items():
+        orient = UPRIGHT.get(sram["orient"], sram["orient"])
+        if orient not in SRAM_ORIENTS or orient != sram_orients.get(role):
+            failures.append(f"SRAM {role} placed {orient}, setting {sram_orients.get(role)}")
+    for index, tile in tiles.items():
+        orient = UPRIGHT.get(tile["orient"], tile["orient"])
+        if orient != TILE_ORIENT:
+            failures.append(f"tile {index} placed {orient}, not {TILE_ORIENT}")
 
     # Orientation and extent of every macro; no ASAP7 layout can turn by 90 degrees
     die_x0, die_y0, die_x1, die_y1 = design["die"]
@@ -317,14 +385,17 @@ def check(args):
     # Tile rows and channels
     tile_width, tile_height = sizes[tile_master]
     rows = [[tiles[index] for index in range(row * TILE_COLUMNS, (row + 1) * TILE_COLUMNS)] for row in range(2)]
+    channels = []
     for row_number, row in enumerate(rows):
         if len({tile["y"] for tile in row}) != 1:
             failures.append(f"tile row {row_number} is not level")
         for left, right in zip(row, row[1:]):
             gap = right["box"][0] - left["box"][2]
+            channels.append(gap)
             if not 0 < gap <= MAX_CHANNEL_UM + 1e-6:
                 failures.append(f"tile row {row_number}: channel of {gap:.3f} um")
     gap = rows[1][0]["box"][1] - rows[0][0]["box"][3]
+    channels.append(gap)
     if not 0 < gap <= MAX_CHANNEL_UM + 1e-6:
         failures.append(f"channel between tile rows of {gap:.3f} um")
     for column in range(TILE_COLUMNS):
@@ -381,10 +452,13 @@ def check(args):
             if not box[0] - channel / 2 <= pin["x"] <= box[2] + channel / 2:
                 failures.append(f"pin {name} is not under the column of tile {tile}")
 
-    # Signal routing
-    for layer in design["signal_layers"]:
+    # Signal routing, and supplies alone on the top two layers
+    for layer in sorted(design["signal_layers"]):
         if layer_index(layer) > layer_index(SIGNAL_TOP):
             failures.append(f"signal wires on {layer}")
+    for layer, uses in sorted(design["supply_layers"].items()):
+        if layer in SUPPLY_ONLY and not uses <= {"POWER", "GROUND"}:
+            failures.append(f"special nets of use {' '.join(sorted(uses))} on {layer}")
 
     # Scan chains
     chains = read_chains(args.chains)
@@ -393,8 +467,16 @@ def check(args):
     failures.extend(check_chains(chains, prefixes, settings, components))
 
     lengths = " ".join(f"{index}:{chain['length']}" for index, chain in sorted(chains.items()))
+    signal_top = max(design["signal_layers"], key=layer_index, default="none")
+    top_uses = set().union(*(design["supply_layers"].get(layer, set()) for layer in SUPPLY_ONLY))
+    if design["signal_layers"] & set(SUPPLY_ONLY):
+        top_uses.add("SIGNAL")
+    top_uses = " ".join(sorted(top_uses)) or "nothing"
+    placed = " ".join(f"{role} {UPRIGHT.get(srams[role]['orient'], srams[role]['orient'])}" for role in SRAM_ROLES)
     summary = (f"die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, utilization {utilization:.3f}, "
-               f"{len(tiles)} tiles, {len(srams)} SRAMs, {len(design['pins'])} pins, chains {lengths}")
+               f"{len(tiles)} tiles, {len(srams)} SRAMs, {len(design['pins'])} pins, chains {lengths}\n"
+               f"channels {min(channels):.3f} to {max(channels):.3f} um, SRAMs {placed}, "
+               f"signal wires up to {signal_top}, {' and '.join(SUPPLY_ONLY)} carry {top_uses}")
     return failures, summary
 
 

@@ -1,0 +1,319 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# ir_map.py    Drop verdict across both levels, and its maps
+# ---------------------------------------------------------------------------
+
+import argparse
+import csv
+import json
+import re
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+RAILS = ("VDD", "VSS")
+
+
+def fail(message, code=2):
+    print(f"ir map: {message}")
+    sys.exit(code)
+
+
+# ---------------------------------------------------------------------------
+# Tile figures
+# ---------------------------------------------------------------------------
+
+def tile_figures(args):
+    path = Path(args.report)
+    if not path.is_file():
+        fail(f"missing {path}")
+    report = json.loads(path.read_text())
+    try:
+        power_mw = report["figures"]["power_mw"]
+        items = {item["name"]: item["text"] for item in report["checks"]["ir"]["items"]}
+    except KeyError as error:
+        fail(f"{path} has no {error}")
+    lines = [f"power_mw {power_mw}"]
+    for rail in RAILS:
+        match = re.match(r"([0-9.]+) %", items.get(f"drop/{rail}", ""))
+        if not match:
+            fail(f"{path} has no drop figure for {rail}")
+        lines.append(f"{rail}_pct {match.group(1)}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"tile: {power_mw:.3f} mW, " + ", ".join(lines[1:]))
+
+
+# ---------------------------------------------------------------------------
+# Power by instance
+# ---------------------------------------------------------------------------
+
+# Cells of the top by name, the cells of each tile summed under the tile
+def power_table(args):
+    path = Path(args.json)
+    if not path.is_file():
+        fail(f"missing {path}")
+    rows = {}
+    for entry in json.loads(path.read_text()):
+        name = entry["name"].replace("\\", "")
+        level, _, inner = name.partition("/")
+        key = level if inner else name
+        row = rows.setdefault(key, [0.0, 0.0, 0.0, 0.0])
+        for index, field in enumerate(("internal", "switching", "leakage", "total")):
+            row[index] += float(entry[field])
+    if not rows:
+        fail(f"{path} holds no instance")
+    lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+    lines += [f"{name}\t-\t" + "\t".join(f"{value:.6e}" for value in row) for name, row in rows.items()]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    total = sum(row[3] for row in rows.values())
+    print(f"power: {total * 1e3:.3f} mW in {len(rows)} rows from {path}")
+
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+def read_facts(path):
+    facts = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        facts[key] = value.split()
+    return facts
+
+
+def read_voltages(path, rail, supply):
+    points = []
+    with path.open() as stream:
+        for row in csv.DictReader(stream):
+            volts = float(row["Voltage"])
+            drop = supply - volts if rail == "VDD" else volts
+            points.append((float(row["X location"]), float(row["Y location"]), drop * 1e3))
+    if not points:
+        fail(f"{path} holds no voltage")
+    return np.array(points)
+
+
+def verdict(directory):
+    facts = read_facts(directory / "drop.txt")
+    supply = float(facts["supply"][0])
+    limit_mv = float(facts["limit_pct"][0]) / 100 * supply * 1e3
+    tile = dict(line.split() for line in Path(facts["tile_figures"][0]).read_text().splitlines())
+    tile_power_mw = float(tile["power_mw"])
+    with (directory / "blocks.csv").open() as stream:
+        blocks = list(csv.DictReader(stream))
+
+    # A tile's own drop scales with its power, which already holds the margin.
+    for block in blocks:
+        for rail in RAILS:
+            if not block[f"{rail}_mv"]:
+                fail(f"no {rail} voltage at the power pins of {block['name']}", 1)
+            top_mv = float(block[f"{rail}_mv"])
+            inner_mv = 0.0
+            if block["kind"] == "tile":
+                inner_mv = float(tile[f"{rail}_pct"]) / 100 * supply * 1e3 * float(block["power_mw"]) / tile_power_mw
+            block[f"{rail}_top"] = top_mv
+            block[f"{rail}_inner"] = inner_mv
+            block[f"{rail}_total"] = top_mv + inner_mv
+
+    results = {}
+    for rail in RAILS:
+        drop_mv, x, y = (float(value) for value in facts[f"worst_{rail}"][:3])
+        worst = (drop_mv, facts[f"worst_{rail}"][3], f"({x:.1f}, {y:.1f}) um", drop_mv, 0.0)
+        for block in blocks:
+            if block[f"{rail}_total"] > worst[0]:
+                center = f"({(float(block['xmin']) + float(block['xmax'])) / 2:.1f}, " \
+                         f"{(float(block['ymin']) + float(block['ymax'])) / 2:.1f}) um"
+                worst = (block[f"{rail}_total"], block["name"], center, block[f"{rail}_top"], block[f"{rail}_inner"])
+        results[rail] = worst
+    return facts, supply, limit_mv, blocks, results
+
+
+def write_report(directory, facts, supply, limit_mv, blocks, results):
+    lines = [
+        f"power source   {facts['power_source'][0]} ({float(facts['source_mw'][0]):.2f} mW in its table)",
+        f"tile figures   {facts['tile_figures'][0]}",
+        f"load scale     {facts['load_scale'][0]} x full load",
+        f"loads          top cells {float(facts['load_top'][0]):.2f} mW, tiles {float(facts['load_tile'][0]):.2f} mW, "
+        f"SRAMs {float(facts['load_sram'][0]):.2f} mW",
+        f"cells          {facts['cells'][0]} with a row in the table, {facts['cells'][1]} logic cells without",
+        f"feed points    VDD {facts['worst_VDD'][4]}, VSS {facts['worst_VSS'][4]}",
+        "",
+        f"{'rail':<5} {'worst_mv':>9} {'worst_pct':>9} {'limit_pct':>9} {'top_mv':>8} {'tile_mv':>8}  {'verdict':<7} place",
+    ]
+    failed = False
+    for rail in RAILS:
+        drop_mv, name, place, top_mv, inner_mv = results[rail]
+        passed = drop_mv <= limit_mv
+        failed |= not passed
+        lines.append(f"{rail:<5} {drop_mv:9.3f} {100 * drop_mv / (supply * 1e3):9.3f} {float(facts['limit_pct'][0]):9.2f} "
+                     f"{top_mv:8.3f} {inner_mv:8.3f}  {'PASS' if passed else 'FAIL':<7} {name} {place}")
+
+    # A table of another layout misses many cells, which then draw nothing.
+    powered, missing = (int(value) for value in facts["cells"])
+    if missing > 0.01 * (powered + missing):
+        failed = True
+        lines.append(f"{missing} logic cells have no power, so the table is not of this layout")
+    lines += ["", "blocks: top drop at the power pins and the tile's own drop, in mV",
+              f"{'name':<22} {'power_mw':>9} {'VDD_top':>8} {'VDD_tile':>8} {'VSS_top':>8} {'VSS_tile':>8}"]
+    for block in blocks:
+        lines.append(f"{block['name']:<22} {float(block['power_mw']):9.3f} {block['VDD_top']:8.3f} "
+                     f"{block['VDD_inner']:8.3f} {block['VSS_top']:8.3f} {block['VSS_inner']:8.3f}")
+    lines += ["", "FAIL" if failed else "PASS"]
+    (directory / "ir_map.rpt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return failed
+
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+GLYPHS = {
+    "0": "01110 10001 10011 10101 11001 10001 01110", "1": "00100 01100 00100 00100 00100 00100 01110",
+    "2": "01110 10001 00001 00010 00100 01000 11111", "3": "11111 00010 00100 00010 00001 10001 01110",
+    "4": "00010 00110 01010 10010 11111 00010 00010", "5": "11111 10000 11110 00001 00001 10001 01110",
+    "6": "00110 01000 10000 11110 10001 10001 01110", "7": "11111 00001 00010 00100 01000 01000 01000",
+    "8": "01110 10001 10001 01110 10001 10001 01110", "9": "01110 10001 10001 01111 00001 00010 01100",
+    ".": "00000 00000 00000 00000 00000 01100 01100", " ": "00000 00000 00000 00000 00000 00000 00000",
+    "m": "00000 00000 11010 10101 10101 10101 10101", "V": "10001 10001 10001 10001 10001 01010 00100",
+    "D": "11100 10010 10001 10001 10001 10010 11100", "S": "01111 10000 10000 01110 00001 00001 11110",
+    "%": "11000 11001 00010 00100 01000 10011 00011",
+}
+COLORS = np.array([[48, 18, 59], [40, 120, 240], [30, 200, 160], [170, 220, 50], [250, 190, 40], [220, 40, 20]], float)
+
+
+def color(values):
+    scaled = np.clip(values, 0.0, 1.0) * (len(COLORS) - 1)
+    low = np.floor(scaled).astype(int).clip(0, len(COLORS) - 2)
+    part = (scaled - low)[..., None]
+    return (COLORS[low] * (1 - part) + COLORS[low + 1] * part).astype(np.uint8)
+
+
+def text(image, x, y, string, scale=2):
+    for character in string:
+        rows = GLYPHS[character].split()
+        for row, bits in enumerate(rows):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    image[y + row * scale:y + (row + 1) * scale, x + column * scale:x + (column + 1) * scale] = 255
+        x += 6 * scale
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                     + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
+
+
+def draw(directory, rail, facts, supply, blocks, results, pixels_per_um):
+    points = read_voltages(directory / f"{rail}.voltage.csv", rail, supply)
+    die_width, die_height = (float(value) for value in facts["die"])
+    top_mv = max(results[rail][0], 1e-6)
+    margin, legend = 20, 150
+    width = int(die_width * pixels_per_um) + 2 * margin + legend
+    height = int(die_height * pixels_per_um) + 2 * margin
+    image = np.full((height, width, 3), 20, np.uint8)
+
+    def to_pixel(x, y):
+        return margin + int(x * pixels_per_um), height - margin - 1 - int(y * pixels_per_um)
+
+    x0, y0 = to_pixel(0, 0)
+    x1, y1 = to_pixel(die_width, die_height)
+    image[y1:y0 + 1, x0:x1 + 1] = 60
+
+    # Cells by the worst drop in each pixel, spread a few pixels into the
+    # gaps between rows and columns of cells
+    field = np.full((y0 - y1 + 1, x1 - x0 + 1), np.nan)
+    columns = np.clip((points[:, 0] * pixels_per_um).astype(int), 0, field.shape[1] - 1)
+    rows = np.clip(field.shape[0] - 1 - (points[:, 1] * pixels_per_um).astype(int), 0, field.shape[0] - 1)
+    np.fmax.at(field, (rows, columns), points[:, 2])
+    for _ in range(4):
+        padded = np.pad(field, 1, constant_values=np.nan)
+        spread = field
+        for dy, dx in ((0, 1), (2, 1), (1, 0), (1, 2)):
+            spread = np.fmax(spread, padded[dy:dy + field.shape[0], dx:dx + field.shape[1]])
+        field = np.where(np.isnan(field), spread, field)
+    known = ~np.isnan(field)
+    area = image[y1:y0 + 1, x0:x1 + 1]
+    area[known] = color(field[known] / top_mv)
+
+    # Tiles and SRAMs as blocks of their total drop
+    for block in blocks:
+        bx0, by0 = to_pixel(float(block["xmin"]), float(block["ymin"]))
+        bx1, by1 = to_pixel(float(block["xmax"]), float(block["ymax"]))
+        image[by1:by0 + 1, bx0:bx1 + 1] = color(np.array(block[f"{rail}_total"] / top_mv))
+        image[by1:by0 + 1, [bx0, bx1]] = 230
+        image[[by1, by0], bx0:bx1 + 1] = 230
+
+    for line in (directory / f"{rail}.vsrc").read_text().splitlines():
+        x, y = (float(value) for value in line.split(",")[:2])
+        px, py = to_pixel(x, y)
+        image[py - 2:py + 3, px - 2:px + 3] = 255
+        image[py - 1:py + 2, px - 1:px + 2] = 0
+
+    # Worst place, then the scale from no drop to the worst
+    name = results[rail][1]
+    worst = [block for block in blocks if block["name"] == name]
+    if worst:
+        wx = (float(worst[0]["xmin"]) + float(worst[0]["xmax"])) / 2
+        wy = (float(worst[0]["ymin"]) + float(worst[0]["ymax"])) / 2
+    else:
+        wx, wy = float(facts[f"worst_{rail}"][1]), float(facts[f"worst_{rail}"][2])
+    px, py = to_pixel(wx, wy)
+    ring = np.hypot(*np.ogrid[-12:13, -12:13])
+    ys, xs = np.nonzero((ring >= 9) & (ring <= 11))
+    inside = (py + ys - 12 >= 0) & (py + ys - 12 < height) & (px + xs - 12 >= 0) & (px + xs - 12 < width)
+    image[py + ys[inside] - 12, px + xs[inside] - 12] = 255
+
+    bar_x = width - legend + 16
+    bar_top, bar_bottom = margin + 40, height - margin - 16
+    steps = np.linspace(1.0, 0.0, bar_bottom - bar_top)
+    image[bar_top:bar_bottom, bar_x:bar_x + 20] = color(steps)[:, None, :]
+    text(image, bar_x, margin, rail)
+    text(image, bar_x + 28, bar_top, f"{top_mv:.2f}")
+    text(image, bar_x + 28, bar_top + 20, "mV")
+    text(image, bar_x + 28, bar_bottom - 14, "0")
+    write_png(directory / f"{rail}.png", image)
+
+
+def drop_map(args):
+    directory = Path(args.dir)
+    for name in ("drop.txt", "blocks.csv", "VDD.voltage.csv", "VSS.voltage.csv", "VDD.vsrc", "VSS.vsrc"):
+        if not (directory / name).is_file():
+            fail(f"missing {directory / name}")
+    facts, supply, limit_mv, blocks, results = verdict(directory)
+    failed = write_report(directory, facts, supply, limit_mv, blocks, results)
+    for rail in RAILS:
+        draw(directory, rail, facts, supply, blocks, results, args.scale)
+    sys.exit(1 if failed else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Drop verdict across both levels, and its maps")
+    commands = parser.add_subparsers(dest="command", required=True)
+    tile = commands.add_parser("tile", help="power and drop of the tile's own sign-off run")
+    tile.add_argument("--report", required=True)
+    tile.add_argument("--out", required=True)
+    tile.set_defaults(run=tile_figures)
+    table = commands.add_parser("power", help="table of instance power from the power session")
+    table.add_argument("--json", required=True)
+    table.add_argument("--out", required=True)
+    table.set_defaults(run=power_table)
+    drop = commands.add_parser("map", help="verdict and pictures from the drop run")
+    drop.add_argument("--dir", required=True)
+    drop.add_argument("--scale", type=float, default=2.0, help="pixels per um")
+    drop.set_defaults(run=drop_map)
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
