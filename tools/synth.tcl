@@ -39,7 +39,8 @@ read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 # Instantiated clock gates stay, also those whose enable is constant.
 set_dont_touch [get_cells -hierarchical $synth(clock_gates)]
 
-synthesize -effort $synth(effort)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $synth(effort) -stages $out_dir/synth_stages
 
 # Reports and netlist
 report_results > $out_dir/synth_results.rpt
