@@ -51,10 +51,16 @@ set ring [at_mean_arrival ring_clk]
 
 # Sample port, south edge
 # The top's 340 ps plus 60 ps for its port buffer and the 150 um M7 run to
-# the north row of tiles.
-set sample_inputs [get_ports {smp_data[*] smp_valid}]
-set_input_delay  {*}$core -max 400 $sample_inputs
-set_input_delay  {*}$core -min 0   $sample_inputs
+# the north row of tiles. The data take 20 ps more, because the top's
+# registers are clocked up to 50 ps after the tile's once the top is routed,
+# and the top's tree takes up the rest. smp_valid gates the leaf clocks,
+# whose gates sit early on the tree, so it keeps the plain budget. The nets
+# to the north row can't take hold buffers at the top, so the tile holds
+# from a minimum of 0.
+set_input_delay  {*}$core -max 420 [get_ports smp_data[*]]
+set_input_delay  {*}$core -min 0   [get_ports smp_data[*]]
+set_input_delay  {*}$core -max 400 [get_ports smp_valid]
+set_input_delay  {*}$core -min 0   [get_ports smp_valid]
 set_output_delay {*}$core -max 400 [get_ports smp_ready]
 set_output_delay {*}$core -min 0   [get_ports smp_ready]
 

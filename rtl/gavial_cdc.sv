@@ -281,7 +281,7 @@ module gavial_cdc
 
   // Scan chains
   // Chains 40 and 41 are stitched through the top's own flops after
-  // placement, and chain 42 gets the top's ring flops in front of tile 0.
+  // placement, and chain 42 gets the top's ring flops behind tile 7.
   always_comb begin
     scan_out = '0;
     for (int t = 0; t < 8; t++) begin

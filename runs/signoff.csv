@@ -3,16 +3,16 @@ gv_tile,bench_tile_records_per_cycle,1
 gv_tile,bench_tile_samples_per_cycle,1
 gv_tile,bench_workload_end_ns,7494
 gv_tile,bench_workload_start_ns,5794
-gv_tile,cell_area_um2,5955.71
-gv_tile,core_area_um2,8654.69
-gv_tile,die_area_um2,9069.93
+gv_tile,cell_area_um2,6079.9
+gv_tile,core_area_um2,8718.37
+gv_tile,die_area_um2,9135.13
 gv_tile,excepted_endpoints,428
 gv_tile,exceptions,24
-gv_tile,hold_slack_ns,0.007914
+gv_tile,hold_slack_ns,0.008978
 gv_tile,max_delays_ns,11.08
 gv_tile,period_ns,0.68
-gv_tile,power_mw,5.49701
-gv_tile,setup_slack_ns,0.012536
-gv_tile,synth_cells,36872
+gv_tile,power_mw,6.12165
+gv_tile,setup_slack_ns,0.012093
+gv_tile,synth_cells,36953
 gv_tile,timed_endpoints,25734
-gv_tile,wire_length_um,314857
+gv_tile,wire_length_um,322908

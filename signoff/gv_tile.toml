@@ -32,11 +32,21 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Samples: the top's 340 ps plus its buffered 150 um M7 run to the north row
+# Samples: the top's 340 ps plus its buffered 150 um M7 run to the north row.
+# The data allow for part of the top's registers clocked up to 50 ps after the tile's.
 [[timing.port]]
-name      = ["smp_*"]
+name      = ["smp_data*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.420]
+
+[[timing.port]]
+name      = ["smp_valid"]
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["smp_ready"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 0.400]
 
 # Records: about 160 um of M7 from the south row to its link register

@@ -50,6 +50,12 @@ global_placement {*}$timed_placement -density $place(density) -random_seed $plac
 # Each input meets a buffer ahead of any logic, and the repairs keep it.
 estimate_parasitics -placement
 buffer_ports -inputs
+
+# The records of the south row cross the north row at the top, where no
+# repeater can stand, so every output leaves through a fixed strong buffer.
+# At the top an INVx1 there broke the slew limit by 150 ps.
+buffer_ports -outputs -buffer_cell $place(output_buffer)
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [all_outputs]] -filter "direction == output"]]
 repair_design
 detailed_placement
 improve_placement

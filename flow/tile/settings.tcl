@@ -100,6 +100,7 @@ set place(density)            0.70
 # Taps, repair and the scan swap may take the placed utilization up to this
 set place(max_utilization)    0.70
 set place(seed)               1
+set place(output_buffer)      BUFx6f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Clock tree

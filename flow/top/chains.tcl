@@ -90,29 +90,3 @@ proc thread_registers {registers first_net} {
   }
   return $previous
 }
-
-# Input port that drives a net, through the buffers between them
-proc driving_port {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}

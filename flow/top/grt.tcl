@@ -35,7 +35,64 @@ write_slack_summary $::out_dir/grt_slack_before.rpt grt $cts(corners)
 # so only timing is repaired.
 global_route -start_incremental
 repair_timing -setup -setup_margin $route(setup_margin)
+
+# Hold repair picks RVT buffers. On the sample inputs of the tiles the same
+# paths are short of setup at the slow corner, where an RVT buffer is slower
+# by more than it gains at the fast one, so hold is repaired with LVT buffers
+# alone, and every hold buffer of the tree stage takes its LVT twin first.
+set_dont_use [get_lib_cells $route(hold_dont_use)]
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match hold* [$inst getName]] && [string match *_ASAP7_75t_R $master]} {
+    replace_cell [$inst getName] [string map {_75t_R _75t_L} $master]
+    incr swapped
+  }
+}
+puts "Hold buffers in LVT: $swapped"
 repair_timing -hold -hold_margin $route(hold_margin)
+unset_dont_use [get_lib_cells $route(hold_dont_use)]
+set_dont_use $synth(dont_use)
+
+# The samples of the north row cross the south row with their driver alone,
+# so hold repair leaves them. A delay buffer in the channel right below a
+# north tile's pin mends each that is short of the margin.
+set north_row_bottom 0
+foreach tile [insts_of $floorplan(tile_master)] {
+  set north_row_bottom [expr {max($north_row_bottom, [[$tile getBBox] yMin])}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set hold_buffers 0
+foreach tile [insts_of $floorplan(tile_master)] {
+  if {[[$tile getBBox] yMin] != $north_row_bottom} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getBBox] yMin] > $north_row_bottom} {
+      continue
+    }
+    set pin [get_pins [$tile getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $route(hold_margin)} {
+      continue
+    }
+    set name [$tile getName]_hold_$hold_buffers
+    set pin_x [[$iterm getBBox] xMin]
+    set crossing [$iterm getNet]
+    $crossing setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $route(hold_buffer) -load_pins [list $pin] \
+      -buffer_name $name -net_name $name]
+    $crossing setDoNotTouch 1
+    set inst [$block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    $inst setLocation $pin_x [expr {$north_row_bottom - 2 * $row_height}]
+    $inst setDoNotTouch 1
+    incr hold_buffers
+  }
+}
+puts "Hold buffers below the north row: $hold_buffers"
+
 detailed_placement
 global_route -end_incremental
 

@@ -52,13 +52,15 @@ proc port_buffer {bterm} {
 # otherwise add buffers of its own there. Clock inputs and the ports under
 # case analysis are left out. Synthesis drives the idle scan outputs with
 # buffers of a tie, which the chains replace, so only the new buffers are
-# kept.
+# kept. The ring chain's output moves to the top's ring registers, so its
+# buffer goes too.
 set synthesis_buffers [lmap bterm [$block getBTerms] {port_buffer $bterm}]
 buffer_ports -buffer_cell $place(port_buffer)
 set port_buffers {}
+set ring_scan_out "$scan(scan_out)\[$scan(ring_chain)\]"
 foreach bterm [$block getBTerms] {
   set name [port_buffer $bterm]
-  if {$name ne "" && $name ni $synthesis_buffers} {
+  if {$name ne "" && $name ni $synthesis_buffers && [$bterm getName] ne $ring_scan_out} {
     lappend port_buffers $name
     set_dont_touch [get_cells $name]
     [$bterm getNet] setDoNotTouch 1
@@ -194,20 +196,30 @@ foreach chain $scan(clk_chains) members $chains {
   write_chains $chain_file clk [list $chain $members]
 }
 
-# The ring registers go between the ring chain's scan input and tile 0, in a
-# walk from the port, behind the port's buffer.
-set ring_port "$scan(scan_in)\[$scan(ring_chain)\]"
-lassign $scan(ring_target) target_inst target_pin
-set target [[$block findInst $target_inst] findITerm $target_pin]
-set ring_in [$target getNet]
-if {[driving_port $ring_in] ne $ring_port} {
-  error "$target_inst/$target_pin is not driven by $ring_port"
+# The ring registers follow chain 5 of tile 7, in a walk from its scan
+# output, and end the ring chain at its port. Every tile scan input then
+# stays as the RTL connects it, which the equivalence checks compare.
+set ring_port "$scan(scan_out)\[$scan(ring_chain)\]"
+lassign $scan(ring_source) source_inst source_pin
+set source [[$block findInst $source_inst] findITerm $source_pin]
+set ring_out [$source getNet]
+set port_net [[$block findBTerm $ring_port] getNet]
+for {set depth 0} {$port_net ne $ring_out && $depth < 16} {incr depth} {
+  set driver [lsearch -inline -all -not [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""]
+  if {[llength $driver] != 1 || [[lindex $driver 0] findITerm A] eq "NULL"} {
+    break
+  }
+  set port_net [[[lindex $driver 0] findITerm A] getNet]
 }
-set port_box [[$block findBTerm $ring_port] getBBox]
-set members [nearest_order [scan_registers $scan(ring_clock)] [$port_box xMin] [$port_box yMin]]
+if {$port_net ne $ring_out} {
+  error "$ring_port is not driven by $source_inst/$source_pin"
+}
+set source_box [$source getBBox]
+set source_x [$source_box xMin]
+set source_y [$source_box yMin]
+set members [nearest_order [scan_registers $scan(ring_clock)] $source_x $source_y]
 check_chain_length $scan(ring_chain) $members
-$target disconnect
-$target connect [thread_registers $members $ring_in]
+move_output_port $ring_port [thread_registers $members $ring_out]
 write_chains $chain_file $scan(ring_clock) [list $scan(ring_chain) $members]
 
 # Every scan register must be on a chain.
@@ -220,25 +232,28 @@ if {$stitched != $scan_count} {
 # Port buffers at their pins
 # ---------------------------------------------------------------------------
 
-# The scan ports of chains 40 and 41 switch only now, so they get their
-# buffers here. Each port buffer then goes to its pin and stays there, and
-# repair keeps it: the sample ports' buffers stand in the rows below the
+# The scan ports of chains 40 and 41, and the ring chain's output, switch
+# only now, so they get their buffers here. Each port buffer then goes to
+# its pin and stays there, and repair keeps it: the sample ports' buffers stand in the rows below the
 # south tile row, so that the nets to the north row run over the south row
 # from right above their pins.
+set new_ports {}
 foreach chain $scan(clk_chains) {
-  foreach {port direction} [list $scan(scan_in) -net $scan(scan_out) -load_pins] {
-    set name "$port\[$chain\]"
-    if {$direction eq "-net"} {
-      set target [get_nets -of_objects [get_ports $name]]
-    } else {
-      set target [get_ports $name]
-    }
-    insert_buffer -buffer_cell $place(port_buffer) $direction $target \
-      -buffer_name ${port}_${chain}_buffer -net_name ${port}_${chain}_buffer
-    set bterm [$block findBTerm $name]
-    lappend port_buffers [port_buffer $bterm]
-    [$bterm getNet] setDoNotTouch 1
+  lappend new_ports $scan(scan_in) $chain -net $scan(scan_out) $chain -load_pins
+}
+lappend new_ports $scan(scan_out) $scan(ring_chain) -load_pins
+foreach {port chain direction} $new_ports {
+  set name "$port\[$chain\]"
+  if {$direction eq "-net"} {
+    set target [get_nets -of_objects [get_ports $name]]
+  } else {
+    set target [get_ports $name]
   }
+  insert_buffer -buffer_cell $place(port_buffer) $direction $target \
+    -buffer_name ${port}_${chain}_buffer -net_name ${port}_${chain}_buffer
+  set bterm [$block findBTerm $name]
+  lappend port_buffers [port_buffer $bterm]
+  [$bterm getNet] setDoNotTouch 1
 }
 
 foreach name $port_buffers {

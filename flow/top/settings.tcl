@@ -52,7 +52,7 @@ set floorplan(tile_chains)   5
 # ---------------------------------------------------------------------------
 
 # Chains 40 and 41 hold the top's clk registers. The top's ring_clk registers
-# go in front of chain 42, between its scan input and chain 5 of tile 0.
+# end chain 42, behind chain 5 of tile 7.
 set scan(enable)             scan_en
 set scan(scan_in)            scan_in
 set scan(scan_out)           scan_out
@@ -60,7 +60,7 @@ set scan(excluded)           {u_tap}
 set scan(clk_chains)         {40 41}
 set scan(ring_chain)         42
 set scan(ring_clock)         ring_clk
-set scan(ring_target)        {u_tile0 scan_in[5]}
+set scan(ring_source)        {u_tile7 scan_out[5]}
 set scan(max_length)         1500
 set scan(column_width)       4.0
 
@@ -117,11 +117,12 @@ set cts(tile_clocks)         {clk ring_clk}
 set cts(align_buffer)        BUFx4_ASAP7_75t_L
 set cts(align_step)          20
 set cts(align_limit)         8
+set cts(tile_lag)            15
 
 # Repair after the tree, with the fast corner for hold, margins in ps
 set cts(corners)             {SS FF}
 set cts(setup_margin)        10
-set cts(hold_margin)         10
+set cts(hold_margin)         5
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -129,13 +130,16 @@ set cts(hold_margin)         10
 
 # Margins of the repair on global routes, in ps
 set route(setup_margin)      5
-set route(hold_margin)       10
+set route(hold_margin)       5
+set route(hold_buffer)       BUFx2_ASAP7_75t_R
+set route(hold_dont_use)     {BUF*_ASAP7_75t_R}
 set route(end_iteration)     64
 
 # Margins of the repair on the extracted, routed top, in ps. Sign-off's
 # extraction read the worst band path 4 ps slower than the flow's.
 set route(post_setup_margin) 6
-set route(post_hold_margin)  2
+set route(post_hold_margin)  -0.1
+set route(area_per_period)   20
 
 # Fill of every row after routing. The filler placer needs cells of each
 # threshold, since it matches the implant of the cells beside a gap.

@@ -75,7 +75,9 @@ foreach inst [$block getInsts] {
 # tile, as its view states, while the port budgets of both levels count from
 # the mean arrival at the registers. Each tile pin is therefore delayed until
 # its arrival plus the tile's mean insertion delay meets the mean arrival at
-# the top's registers, within half a delay buffer.
+# the top's registers, within half a delay buffer. Routing then puts the
+# top's registers about 45 ps later and leaves the shallow tile branches
+# where they are, so the pins aim cts(tile_lag) past the placed estimate.
 proc tile_latency {file corner clock} {
   set channel [open $file r]
   gets $channel
@@ -118,7 +120,7 @@ foreach clock $cts(tile_clocks) {
   foreach tile [insts_of $floorplan(tile_master)] {
     set name [$tile getName]
     set pin [get_pins $name/$clock]
-    set delta [expr {$top - [mean_arrival $pin] - $inside}]
+    set delta [expr {$top + $cts(tile_lag) - [mean_arrival $pin] - $inside}]
     set buffers 0
     while {$delta > $cts(align_step) / 2.0 && $buffers < $cts(align_limit)} {
       set buffer [insert_buffer -buffer_cell $cts(align_buffer) -load_pins [list $pin] \
@@ -126,7 +128,7 @@ foreach clock $cts(tile_clocks) {
       set_dont_touch $buffer
       incr buffers
       estimate_parasitics -placement
-      set delta [expr {$top - [mean_arrival $pin] - $inside}]
+      set delta [expr {$top + $cts(tile_lag) - [mean_arrival $pin] - $inside}]
     }
     puts $alignment [format "%-10s %-8s %10.1f %10.1f %10.1f %10.1f %7d" $clock $name $top \
       [mean_arrival $pin] $inside $delta $buffers]
