@@ -51,8 +51,8 @@ while ``evt_ready`` is 0.
 
 The scan chains of the top level are numbered as follows. Chain 5t+c is chain
 c of tile t (c from 0 to 4, on ``clk``). Chains 40 and 41 hold the top's own
-``clk`` registers. Chain 42 is on ``ring_clk``: it runs through the top's own
-ring registers and then through chain 5 of tiles 0 to 7 in order.
+``clk`` registers. Chain 42 is on ``ring_clk``: it runs through chain 5 of
+tiles 0 to 7 in order and then through the top's own ring registers.
 
 1.2 Tile (gv_tile)
 ------------------
@@ -88,6 +88,15 @@ otherwise. A vector is accepted on an edge at which ``smp_valid`` and
 ``smp_ready`` are 1 and the tile enable bit (CTRL bit 0) is 1. A vector
 presented while the tile is disabled is taken by the handshake and discarded.
 
+``smp_ready`` is driven by the last flop of the tile's reset synchronizer. It
+falls as soon as ``rst_n`` is asserted, because the synchronizer is cleared
+asynchronously, and rises after the second rising edge of ``clk`` at which
+``rst_n`` is high, or the third when the release meets the first edge. The
+first transfer can take place at the next edge, at which the tile's registers
+are already out of reset. CTRL is 0 after the reset, so vectors are discarded
+until the host enables the tile. ``smp_ready[t]`` of the top is the
+``smp_ready`` of tile t.
+
 2. Violation record
 ===================
 
@@ -113,8 +122,11 @@ Bits     Field                      Value
 
 The sample number counts, modulo 256, the samples that the tile has
 accepted since its core reset, the first being 0, history samples included.
-It is kept apart from SAMPLES, so a ring write of SAMPLES does not move it. The unknown, value and previous fields carry all eight inputs whatever
-the mask, and the coherent field is the last coherent value (value AND mask).
+It is kept apart from SAMPLES, so a ring write of SAMPLES does not move it.
+Until SAMPLES is written, the sample number equals bits 7:0 of SAMPLES at the
+edge that accepts the sample. The unknown, value and previous fields carry
+all eight inputs whatever the mask, and the coherent field is the last
+coherent value (value AND mask).
 
 An overflow record carries the count of records that the tile's FIFO dropped.
 Its fields are listed in the following table.
@@ -155,8 +167,11 @@ cycle. It runs from ``ring_in`` through the top's node and the nodes of tiles
 A packet is three consecutive valid words: a header, data bits 31:16 and data
 bits 15:0. The host must leave at least one cycle with ``ring_in_valid`` at 0
 between packets, because a header is recognised as a valid word that follows
-a cycle without one. The fields of the header are listed in the following
-table.
+a cycle without one. A valid word that follows the third word of a packet
+with no such cycle between them is not a header. It is passed on unchanged
+and no node acts on it, and the same holds for every valid word after it up
+to the next cycle without one. The fields of the header are listed in the
+following table.
 
 =======  =========  ==========================================================
 Bits     Field      Meaning
@@ -170,7 +185,10 @@ Bits     Field      Meaning
 =======  =========  ==========================================================
 
 The host sends busy and done as 0. Every node passes every word on. A node
-changes only the header and data words of a packet that names it.
+changes only the header and data words of a packet that names it. A cycle
+without a valid word leaves every node with data 0, whatever
+``ring_in_data`` holds, so ``ring_out_data`` is 0 whenever ``ring_out_valid``
+is 0.
 
 3.2 Writes
 ----------
@@ -257,8 +275,9 @@ loads the same value, because the generator would lock at 0. A read returns
 the generator's current state, which advances once per accepted sample.
 
 The protocol codes are 0 bus, 1 handshake and 2 pulse. Code 3 acts as bus.
-A select value above 95 selects bit 95. Unused bits of each register read as
-0.
+A select value above 95 selects bit 95. A read of SELECT returns the 7-bit
+values as they were written, also those above 95, with bit 7 of each byte at
+0. Unused bits of each register read as 0.
 
 5. Top registers
 ================
@@ -302,7 +321,14 @@ Bits     Field      Meaning
 63:14    --         ignored
 =======  =========  ==========================================================
 
-Overflow records are not looked up. They are sent and logged with crossing 0.
+The tag SRAM is read for an overflow record as well, at the entry that its
+bits 63:61 and 59:55 give (entry 32t for tile t), because the read starts
+before the record is decoded. The word read is ignored: an overflow record
+is always sent and logged, with crossing 0.
+
+A write of the upper half goes to the staging register alone. The staging
+register has no reset and is changed only by such writes, so it keeps its
+value across a core reset and a BIST run.
 
 5.3 Log banks (nodes 10 and 11)
 -------------------------------
@@ -314,20 +340,31 @@ tag table. Writes to them have no effect.
 ===================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001. The instructions are listed in the following table. Every other code
-selects BYPASS.
+0b0001 in Capture-IR, so the first bit shifted out is 1. The instructions are
+listed in the following table. Every other code, 0b0000 included, selects
+BYPASS. The Bits column gives the length of the path from ``jtag_tdi`` to
+``jtag_tdo`` in Shift-DR, and each register is captured with the value shown.
 
-=========  ==============  ======  =========================================================
-Code       Instruction     Bits    Data register
-=========  ==============  ======  =========================================================
-0b0001     IDCODE          32      0x10CD_C001 (reset instruction)
-0b1000     MBIST_CTRL      4       0 start, 1 tag SRAM, 2 log bank 0, 3 log bank 1
-0b1001     MBIST_STATUS    8       0 done, 1 running, 2 tag fail, 3 log 0 fail, 4 log 1 fail
-0b1111     BYPASS          1       0
-=========  ==============  ======  =========================================================
+===============  ==============  ======  =========================================================
+Code             Instruction     Bits    Data register
+===============  ==============  ======  =========================================================
+0b0001           IDCODE          32      0x10CD_C001 (reset instruction)
+0b1000           MBIST_CTRL      4       0 start, 1 tag SRAM, 2 log bank 0, 3 log bank 1
+0b1001           MBIST_STATUS    8       0 done, 1 running, 2 tag fail, 3 log 0 fail, 4 log 1
+                                         fail, 7:5 read as 0
+0b1111, others   BYPASS          1       0
+===============  ==============  ======  =========================================================
 
-MBIST_CTRL is written on Update-DR and returns its value on Capture-DR.
-Test-Logic-Reset, by TMS or by ``jtag_trst_n``, clears it. ``jtag_tdo`` is 0
-outside the Shift-IR and Shift-DR states. A rise of the start bit starts a test of
-the selected SRAMs. Clearing the start bit, or ``jtag_trst_n``, stops a
-running test. MBIST_STATUS is captured on Capture-DR and is read-only.
+The instruction register is loaded on the falling edge of ``jtag_tck`` in
+Update-IR. Test-Logic-Reset, by TMS or by ``jtag_trst_n``, selects IDCODE.
+MBIST_CTRL is written on the falling edge in Update-DR and returns its value
+on Capture-DR. Test-Logic-Reset clears it. ``jtag_tdo`` changes on the
+falling edge and is 0 outside the Shift-IR and Shift-DR states. A rise of the
+start bit starts a test of the selected SRAMs. Clearing the start bit, or
+``jtag_trst_n``, stops a running test.
+
+MBIST_STATUS is captured on Capture-DR and is read-only. Its done and running
+bits come from ``clk`` through a two-flop synchronizer on ``jtag_tck``, so
+they follow the test two or three rising edges of ``jtag_tck`` late. The fail
+bits are taken directly, because they change only while a test runs, and
+they are valid once done reads 1.

@@ -132,6 +132,21 @@ The tile accepts one vector in every cycle and never stalls its intake. A
 record reaches ``evt_data`` 7 cycles after its sample is accepted when no
 other record is ahead of it.
 
+The counters that a sample moves change at the edges listed in the following
+table, counted as above. A ring read returns the value of its ``clk`` cycle
+(interface section 3.5), so a read made before that edge does not yet count
+the sample.
+
+================================  =====  =========================================
+Register                          Edge   Condition
+================================  =====  =========================================
+SAMPLES, SEED[g]                  1      every accepted sample
+SLOT_CAPTURES, SLOT_VIOLATIONS    4      the sample is counted by the slot (4.5)
+SLOT_DROPS                        5      the slot's pending record is full (4.6)
+FIFO_DROPS                        6      the record is granted while the FIFO is
+                                         full, so later if it waits for its grant
+================================  =====  =========================================
+
 4.2 Injector
 ------------
 
@@ -263,6 +278,13 @@ record. FIFO_DROPS is cleared when its record is written. The reserve keeps
 violation records flowing under sustained overload, when a drop count is
 always waiting.
 
+A ring write of FIFO_DROPS with a value above 0 is a waiting drop count like
+any other. Into an empty FIFO the overflow record is therefore written at the
+first edge after the write takes effect, carrying the written value, and it
+reaches ``evt_data`` at the next edge. This also holds while the tile is
+disabled. A written value is reported at once and is not kept, so a read of
+FIFO_DROPS after such a write returns 0 unless new drops have been counted.
+
 A pending register counts as free when its record is granted at the same
 edge, so a slot that raises a record on every sample loses none while it is
 granted. The FIFO's full, free and empty states are judged before the record
@@ -320,29 +342,50 @@ other record contends, against the limit of 16.
 
 The merge chooses one link per cycle, round-robin starting after the link
 chosen last (link 0 first after reset), and takes nothing while MERGE_HOLD is 1, while BIST runs, or in
-the cycle that a ring access uses the tag SRAM. A stall at ``evt_ready`` holds
-the tagged record register and the merge behind it. No record is lost at the
-top except by the report and log enables of its tag word.
+the cycle that a ring access uses the tag SRAM. No record is lost at the top
+except by the report and log enables of its tag word.
 
 A record whose tag word has report 0 is not sent, and one with log 0 is not
-logged. The tag word is looked up as the record enters the tagged register,
-and the tagged register moves on only when the output register is free,
-even for a record that is not sent. A link takes a record from its tile
+logged. The tag SRAM is read at edge 9 and its word is applied as the record
+enters the tagged register. It is also read for an overflow record, whose
+word is ignored (interface section 5.2). A link takes a record from its tile
 (``evt_ready`` 1) when its occupancy after the edge is below 2.
+
+The event output holds two records: the output register, which drives
+``evt_data``, and one skid entry behind it. A record that leaves the tagged
+register while the output register waits for ``evt_ready`` enters the skid
+entry, and it moves to the output register at the edge at which ``evt_ready``
+takes the record ahead of it. A record that is sent leaves the tagged
+register only while the skid entry is empty, as registered at the edge
+before, so that ``evt_ready`` reaches no further than the output. When
+``evt_ready`` returns to 1, records again leave at one per cycle. A record
+that is not sent leaves the tagged register at the next edge whatever
+``evt_ready`` does, and is logged then if its log bit is 1. While
+``evt_ready`` stays 0, the output therefore takes one record beyond the one
+that it shows, and then the tagged register, the merged record register of
+edge 9 and the merge stop in turn.
 
 5.2 Log
 -------
 
 The two log SRAMs are used ping-pong. Each bank has a count of the records
 written into it since it was last emptied. Records are written in order to
-the active bank. When it has taken 256 records, logging moves to the other
-bank if the host does not hold it. That bank's count is then added to
-LOG_LOST, because its records are overwritten unread, and the count restarts
-at 0. If the host holds the other bank, logging wraps within the active bank,
-whose count stays at 256, and adds 1 to LOG_LOST for every record that it
-overwrites. Logging also moves at a release if the active bank is full.
-Changing the held bank directly releases, and so empties, the bank held
-before.
+the active bank. The edge that writes its 256th record moves logging to the
+other bank if the host does not hold that bank at the edge. That bank's count
+is then added to LOG_LOST, because its records are overwritten unread, and
+the count restarts at 0. LOG_STATUS shows the other bank active from that
+edge, and the next record goes to its entry 0. If the host holds the other
+bank, logging wraps within the active bank, whose count stays at 256, and
+adds 1 to LOG_LOST for every record that it overwrites. When a release then
+frees the other bank while the active bank is full, logging moves with the
+first record written after the release, which goes to entry 0 of the other
+bank. LOG_STATUS shows the full bank active until that record.
+
+A release empties the released bank and adds nothing to LOG_LOST, because
+its records were there for the host to read. Changing the held bank directly
+releases, and so empties, the bank held before. If the newly held bank is
+the active one, logging moves into the bank just released, and nothing is
+added to LOG_LOST.
 
 The host holds bank b by writing LOG_CTRL with bit 0 set and bit 1 = b. If b
 is active at that time, logging moves to the other bank at once, under the
@@ -356,6 +399,13 @@ write, so under sustained full load only the held bank can be read. Records
 that are in the pipeline while BIST runs are not logged and are counted in
 LOG_LOST.
 
+LOG_LOST changes two edges after the edge at which records are lost, which
+is the edge of an overwrite, of a bank move, of a record dropped during BIST
+or of the end of a test. The losses of one cycle are registered, summed at
+the next edge and added at the one after, so a read in between returns the
+old value. A ring write of LOG_LOST at the edge of an addition wins, and that
+addition is lost (interface section 3.5).
+
 5.3 Memory BIST
 ---------------
 
@@ -367,7 +417,8 @@ a checkerboard (0 is 0xAAAA_AAAA_AAAA_AAAA at even addresses and
 word sets the SRAM's fail bit. Functional and ring access to the SRAMs is
 blocked while the test runs. A ring access to nodes 9 to 11 that reaches the
 core during the test waits until the test ends, and the node answers busy
-meanwhile.
+meanwhile. An upper-half write of node 9 is the exception, because it goes
+only to the staging register and is made at once.
 
 MBIST_STATUS done is set when a test completes and cleared when one starts,
 so a stopped test leaves it at 0. The fail bits are cleared at the start. A
@@ -379,6 +430,13 @@ its own reset: the flop that holds the bit's last value is reset to 1, so a
 core reset never starts a second test. When the test ends or is stopped, both
 log banks are emptied, their counts are added to LOG_LOST, and MERGE_HOLD is
 set. The host must rewrite the tag table before it releases the merge.
+
+The test leaves the rest of the top as it was. The merge keeps its
+round-robin pointer, so that after the host releases it the merge continues
+after the link that it chose last, and records wait in the links and tiles
+meanwhile. The tag staging register keeps its value as well (interface
+section 5.2), so a lower-half write after the test without a new upper-half
+write uses the upper half written before it.
 
 5.4 Crossings
 -------------
