@@ -200,3 +200,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 include signoff/signoff.mk
+include tools/netlist.mk
+include tools/eqcheck.mk
+include tools/power.mk
+include tools/analysis.mk

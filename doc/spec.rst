@@ -462,3 +462,31 @@ Scan flops replace every register but the synchronizers and the TAP. Each
 chain stays in one clock domain, holds at most 1,500 flops and runs from the
 west edge toward the east. ``test_mode`` holds every SRAM deselected. The
 chain numbering is given in the interface document, section 1.
+
+7. Power
+========
+
+Power is judged at the TT corner on the routed netlists of both levels, with
+their extracted parasitics and the activity of the top-level testbench's own
+runs. Full load is the sustained workload (eight vectors per cycle, one
+record per cycle at the event port). Cell power is the total less the SRAM
+macros. The limits are listed in the following table.
+
+==========================================  ===============================  ==========
+Condition                                   Window                           Limit
+==========================================  ===============================  ==========
+Idle, every tile enabled, no vectors        the testbench's idle window      15% of the
+                                                                             full-load
+                                                                             cell power
+Two tiles enabled at full rate, six idle    the testbench's partial window   35%
+No SRAM chip enable asserted                the idle window                  never
+Static drop, top and tile together          1.25 x full load, each SRAM at   3% per rail
+                                            2.5 mW enabled and 0.2 mW
+                                            deselected, fed at the bumps
+==========================================  ===============================  ==========
+
+At full load the tag SRAM and one log bank are enabled in every cycle and the
+other log bank is deselected. At least 92% of the flops are clock-gated and
+at most 28% of the logic cells are SLVT, counted on each level and on the
+chip (eight tiles and the top). Fill, decap and tap cells are not logic
+cells.

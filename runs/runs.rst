@@ -24,6 +24,9 @@ tile_first_route            gv_tile   route     +11.3      0         +8.7      0
 top_first_route             top       place     -79.0      -491      --        --     1,401 um2
 top_first_route             top       grt       -20.6      -35.9     +3.0      --     see record
 top_first_route             top       route     +1.1 (2)   0         +5.3      0      see record
+tile_first_route            gv_tile   route     +12.1 (2)  0         +9.0      0      6,080 um2
+top_second_route            top       route     -23.1 (2)  --        +9.7      0      see record
+top_second_route            top       route     +0.7 (2)   0         +7.4      0      see record
 ==========================  ========  ========  =========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.

@@ -1,4 +1,16 @@
 name,figure,value
+gavial_cdc,cell_area_um2,1781.88
+gavial_cdc,core_area_um2,113575
+gavial_cdc,die_area_um2,115238
+gavial_cdc,excepted_endpoints,640
+gavial_cdc,exceptions,32
+gavial_cdc,hold_slack_ns,0.007391
+gavial_cdc,max_delays_ns,10.68
+gavial_cdc,period_ns,0.68
+gavial_cdc,setup_slack_ns,0.000669
+gavial_cdc,synth_cells,6992
+gavial_cdc,timed_endpoints,9193
+gavial_cdc,wire_length_um,257912
 gv_tile,bench_tile_records_per_cycle,1
 gv_tile,bench_tile_samples_per_cycle,1
 gv_tile,bench_workload_end_ns,7494

@@ -13,15 +13,48 @@ SYNTH_NETLIST  ?= synth.v
 # Expanded as the recipe runs, so it sees what the flow built just before.
 early_input = $(firstword $(wildcard $(1)/$(PLACED_DEF)) $(1)/$(SYNTH_NETLIST))
 
-.PHONY: check-design check-early check-model ci
+.PHONY: check-design check-layout check-cells check-routed check-early check-model ci ci-design ci-layout \
+        signoff project-checks
 
 # ---------------------------------------------------------------------------
 # Sources, benches and configuration
 # ---------------------------------------------------------------------------
 
+DESIGN_CHECKS  ?= lock,design,bench,coverage,mutants
+
 check-design:
-	$(SIGNOFF) run signoff/gv_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/gv_tile
-	$(SIGNOFF) run signoff/gavial_cdc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/gavial_cdc
+	$(SIGNOFF) run signoff/gv_tile.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gavial_cdc
+
+# ---------------------------------------------------------------------------
+# Routed layouts
+# ---------------------------------------------------------------------------
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, router violations and negative slack
+# fail here, unless signoff/pending lists them.
+LAYOUT_CHECKS  ?= structure,placement,macros,grid,routing,parasitics,slack,electrical,constrained,sdc,exceptions
+
+check-layout:
+	$(SIGNOFF) run signoff/gv_tile.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/gv_tile.layout
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only $(LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/gavial_cdc.layout
+
+# ---------------------------------------------------------------------------
+# Cell mix and the routed floorplans
+# ---------------------------------------------------------------------------
+
+# Clock-gated flop share and SLVT share of each level and of the chip
+check-cells:
+	$(PYTHON) scripts/check_cells.py --tile-netlist $(TILE)/final.v --tile-def $(TILE)/final.def \
+	  --tile-lef $(TILE)/gv_tile.lef --top-netlist $(TOP)/final.v --top-def $(TOP)/final.def \
+	  --sram-lef $(TOP_SRAM_LEF) --cell-lefs $(FLOW_HOME)/platforms/asap7/lef
+
+# Utilization, channels, orientations and layers of the routed levels
+check-routed:
+	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/final.def --floorplan-def $(TILE)/floorplan.def \
+	  --settings $(TILE_SETTINGS) --chains $(TILE)/place_chains.txt \
+	  --synchronizers $(TILE)/synth_synchronizers.txt
+	$(TOP_CHECK) --def $(TOP)/final.def
 
 # ---------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -42,11 +75,57 @@ check-model:
 # Everything CI runs, in order
 # ---------------------------------------------------------------------------
 
+# The project's own checks run through their pending rows: a miss that
+# signoff/pending lists under the check's target name lets the run go on,
+# and a listed check that passes fails until its row is removed.
+gated = $(PYTHON) scripts/pending_gate.py $(1) -- $(MAKE) --no-print-directory -j1 $(1)
+define newline
+
+
+endef
+CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
+
+# The source checks and the layout run side by side: the top's mutants take
+# about as long as both flows and their checks.
 ci:
 	$(MAKE) check-model
-	$(MAKE) check-design
-	$(MAKE) tile
-	$(MAKE) check-tile
+	$(MAKE) -j2 --output-sync=target ci-design ci-layout
+
+ci-design:
+	$(MAKE) -j1 check-design
+
+ci-layout:
+	$(MAKE) -j1 tile
+	$(MAKE) -j1 check-tile
+	$(MAKE) -j1 top
+	$(MAKE) -j1 check-top
+	$(MAKE) -j1 check-early
+	$(MAKE) -j1 check-layout
+	$(foreach check,$(CI_PROJECT_CHECKS),$(call gated,$(check))$(newline))
+
+# ---------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ---------------------------------------------------------------------------
+
+# Every level from its sources to GDS, the whole sign-off run of each level
+# in order (the top's levels check reads the tile's run under build/signoff),
+# then the project's own checks. Every step runs; the target fails at the
+# end if any of them failed.
+PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x check-power \
+                  check-sram-idle check-flat-timing check-ir-map
+
+project-checks:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(PYTHON) scripts/pending_gate.py $$check -- $(MAKE) --no-print-directory -j1 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks passed: $(PROJECT_CHECKS)"
+
+signoff:
 	$(MAKE) top
-	$(MAKE) check-top
-	$(MAKE) check-early
+	@failed=""; \
+	$(SIGNOFF) run signoff/gv_tile.toml || failed="$$failed gv_tile"; \
+	$(SIGNOFF) run signoff/gavial_cdc.toml || failed="$$failed gavial_cdc"; \
+	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
