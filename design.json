@@ -82,7 +82,9 @@
       "+test=stall",
       "+test=enable",
       "+test=idle",
-      "+test=partial"
+      "+test=partial",
+      "+test=tiles +seed=1",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,6 +56,8 @@ module gavial_cdc_tb;
     if (test_name == "workload" || test_name == "idle" || test_name == "partial"
         || test_name == "resets")
       ring_period = 10.0;
+    else if (test_name == "tiles" || test_name == "registers")
+      ring_period = 1.0;
     else
       ring_period = 2.0;
     time_limit_ns = 200000.0;
@@ -179,6 +181,27 @@ module gavial_cdc_tb;
   end
 
   // ===========================================================================
+  // Random numbers
+  // ===========================================================================
+  // The tiles and registers runs draw from a generator of their own, so that
+  // they repeat on every simulator and from every start state.
+
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic logic [95:0] random96();
+    return {random32(), random32(), random32()};
+  endfunction
+
+  // ===========================================================================
   // Stimulus state
   // ===========================================================================
 
@@ -277,6 +300,7 @@ module gavial_cdc_tb;
   longint      latency_max = 0;
   longint      latency_count = 0;
   bit          check_latency = 1'b0;
+  bit          bist_end_due = 1'b0;
 
   function automatic bit record_check_on();
     return started && rst_n && core_high_cycles >= 2;
@@ -335,6 +359,11 @@ module gavial_cdc_tb;
     end
 
     if (record_check_on() && valid_seen && ready_now) begin
+      if (bist_end_due) begin
+        top_model.bist_end(1'b0);
+        top_model.learn_active(1);
+        bist_end_due = 1'b0;
+      end
       port_total++;
       if (top_model.mode != CHECK_STRICT)
         top_model.transfer(data_seen);
@@ -1405,6 +1434,7 @@ module gavial_cdc_tb;
     logic [3:0]  captured;
     logic [4:0]  status;
     logic [31:0] data;
+    logic        done;
     longint      port_before;
     int          busy_before;
 
@@ -1610,6 +1640,54 @@ module gavial_cdc_tb;
       fail($sformatf("MBIST_STATUS %b with a fault in every SRAM", status));
     fakeram_fault::enable = 1'b0;
     top_model.bist_end();
+
+    // A test started under full load, while a ring read of the bank being
+    // written keeps a record in the log's delay register: every record that
+    // reaches the log from then on is dropped and counted in LOG_LOST. Bank 0
+    // is held, so logging stays in bank 1. No SRAM is selected, because one
+    // record can pass the merge in the cycle in which the test ends, before
+    // MERGE_HOLD is set. With the tag table intact it is tagged correctly, and
+    // the test's end is taken to fall just ahead of it.
+    mbist_control(4'b0000);
+    u_ring.read(4'd0, ADDRESS_LOG_STATUS, data);
+    top_model.learn_active(int'(data[31]));
+    for (int t = 0; t < 8; t++) begin
+      configure_load(t);
+      for (int s = 0; s < 8; s++)
+        tag_entry(t, s, 0, 1'b1, 1'b1);
+    end
+    ring_batch();
+    for (int t = 0; t < 8; t++)
+      batch_write(t + 1, TILE_CTRL, 32'h1);
+    batch_write(0, ADDRESS_LOG_CTRL, 32'h1);
+    batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    ring_batch();
+    wait_cycles(20);
+    set_mode(CHECK_LOOSE, 1'b1);
+    start_load(8, 1);
+    for (int t = 0; t < 8; t++)
+      stim_kind[t] = STIM_LOAD;
+    wait_cycles(300);
+    tap_instruction(TAP_MBIST_CTRL);
+    ring_pass(11, 1'b0, {8'd200, 1'b0}, 32'h0, done, data);
+    u_jtag.shift_dr(4, 64'h1, out);
+    mbist_wait(1, 1'b1, 2000, status);
+    stop_stimulus();
+    wait_cycles(100);
+    bist_end_due = 1'b1;
+    mbist_wait(1, 1'b0, 20000, status);
+    wait_cycles(20);
+    if (bist_end_due) begin
+      top_model.bist_end(1'b0);
+      top_model.learn_active(1);
+      bist_end_due = 1'b0;
+    end
+    log_state();
+    batch_write(0, ADDRESS_LOG_CTRL, 32'h0);
+    batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    ring_batch();
+    settle();
+    log_state();
   endtask
 
   // ===========================================================================
@@ -1934,6 +2012,377 @@ module gavial_cdc_tb;
   endtask
 
   // ===========================================================================
+  // Test: tiles
+  // ===========================================================================
+
+  localparam int SWEEP_ROUNDS = 25;
+  localparam int SWEEP_FRAMES = 6;
+  localparam int FRAME_CYCLES = 8 * SLOTS;
+
+  // Seeds and probabilities of the rounds that set each draw against its
+  // probability: 255 against 255, then 0x55 against 0x55 and 0x54
+  function automatic bit draw_round(int round);
+    return round >= 8 && round <= 10;
+  endfunction
+
+  // Input i = 8s + j reads one bit, and every round is a permutation of the
+  // 96 bits. In rounds 0 to 23 each input meets every group of four bits
+  // once, at a place in the group that moves with the round, and round 24
+  // uses values above 95.
+  function automatic logic [6:0] sweep_select(int round, int s, int j);
+    int i;
+    i = 8 * s + j;
+    if (round >= 24)
+      return 7'(96 + random_below(32));
+    return 7'(4 * ((i / 4 + round) % 24) + (i + round) % 4);
+  endfunction
+
+  function automatic logic [31:0] sweep_slot(int round);
+    logic [1:0] protocol;
+    logic       arm;
+    logic [7:0] mask;
+    logic [7:0] spacing;
+    int         choice;
+
+    if (draw_round(round))
+      return {16'h0000, 8'hFF, 5'b00000, 1'b1, (random_below(2) == 0) ? 2'd3 : PROTOCOL_BUS};
+    choice = random_below(20);
+    if (choice < 8)
+      protocol = PROTOCOL_BUS;
+    else if (choice < 10)
+      protocol = 2'd3;
+    else if (choice < 15)
+      protocol = PROTOCOL_HANDSHAKE;
+    else
+      protocol = PROTOCOL_PULSE;
+    arm = (random_below(10) != 0);
+    mask = (random_below(2) == 0) ? 8'hFF : 8'(random32());
+    spacing = (random_below(6) == 0) ? 8'hFF : 8'(random_below(12));
+    // Unused bits carry noise, which the tile must ignore
+    return {8'(random32()), spacing, mask, 5'(random32()), arm, protocol};
+  endfunction
+
+  // One-hot values in every position first, then mixed values with 0 and 255
+  function automatic logic [7:0] sweep_probability(int round, int bit_index);
+    if (round < 8)
+      return 8'h01 << ((bit_index + round) % 8);
+    if (round == 8)
+      return 8'hFF;
+    if (round < 11)
+      return 8'h55;
+    case (random_below(8))
+      0, 1:    return 8'h00;
+      2:       return 8'hFF;
+      3:       return 8'hFF ^ (8'h01 << random_below(8));
+      4:       return 8'h01;
+      default: return 8'(random32());
+    endcase
+  endfunction
+
+  function automatic logic [31:0] sweep_seed(int round, int t, int g);
+    case (round)
+      8:       return 32'hFFFF_FFFF;
+      9:       return 32'h5555_5555;
+      10:      return 32'h5454_5454;
+      default: return (g == 3 * t) ? 32'h0 : random32();
+    endcase
+  endfunction
+
+  function automatic void configure_sweep(int round);
+    logic [31:0] word;
+    for (int t = 0; t < 8; t++) begin
+      for (int s = 0; s < SLOTS; s++)
+        for (int h = 0; h < 2; h++) begin
+          word = random32();
+          for (int j = 0; j < 4; j++)
+            word[8*j +: 7] = sweep_select(round, s, 4 * h + j);
+          batch_write(t + 1, TILE_SELECT + 9'(2 * s + h), word);
+        end
+      for (int s = 0; s < SLOTS; s++)
+        batch_write(t + 1, TILE_SLOT + 9'(4 * s), sweep_slot(round));
+      if (round <= 11 || round % 3 == 0)
+        for (int k = 0; k < GENERATORS; k++) begin
+          for (int j = 0; j < 4; j++)
+            word[8*j +: 8] = sweep_probability(round, 4 * k + j);
+          batch_write(t + 1, TILE_PROB + 9'(k), word);
+        end
+      if (round >= 8 && round <= 11)
+        for (int g = 0; g < GENERATORS; g++)
+          batch_write(t + 1, TILE_SEED + 9'(g), sweep_seed(round, t, g));
+      // The next sample after a new enable is a history sample
+      if (round % 6 == 5) begin
+        batch_write(t + 1, TILE_CTRL, 32'h0);
+        batch_write(t + 1, TILE_CTRL, 32'h1);
+      end
+    end
+  endfunction
+
+  function automatic logic [95:0] random_flips();
+    case (random_below(10))
+      0, 1, 2, 3: return random96();
+      4, 5, 6:    return random96() & random96();
+      7, 8:       return random96() & random96() & random96() & random96();
+      default:    return 96'd1 << random_below(96);
+    endcase
+  endfunction
+
+  // Tile t offers its sample in cycle SLOTS * t of each frame, so its records
+  // (one at most for each slot) reach the merge while no other tile's do.
+  task automatic sweep_frames(int round);
+    logic [95:0] flips;
+    for (int f = 0; f < SWEEP_FRAMES; f++)
+      for (int t = 0; t < 8; t++) begin
+        flips = (draw_round(round) && f == 0) ? '1 : random_flips();
+        script_idle(t, SLOTS * t);
+        script_sample(t, tile_vector[t] ^ flips);
+        script_idle(t, FRAME_CYCLES - SLOTS * t - 1);
+      end
+    wait_scripts();
+  endtask
+
+  task automatic read_tile_counters();
+    for (int t = 0; t < 8; t++) begin
+      for (int s = 0; s < SLOTS; s++)
+        for (int a = 1; a < 4; a++)
+          batch_read(t + 1, TILE_SLOT + 9'(4 * s + a));
+      batch_read(t + 1, TILE_SAMPLES);
+      batch_read(t + 1, TILE_FIFO_DROPS);
+      batch_read(t + 1, TILE_SEED + 9'(t));
+      batch_read(t + 1, TILE_SEED + 9'(GENERATORS - 1 - t));
+    end
+    ring_batch();
+  endtask
+
+  task automatic test_tiles();
+    logic [7:0] entry;
+
+    for (int t = 0; t < 8; t++)
+      for (int s = 0; s < SLOTS; s++)
+        for (int c = 0; c < 2; c++) begin
+          entry = {3'(t), 4'(s), 1'(c)};
+          batch_write(9, {entry, 1'b1}, {18'b0, random_below(8) != 0, 1'b1, 12'(random32())});
+        end
+    for (int t = 0; t < 8; t++)
+      batch_write(t + 1, TILE_CTRL, 32'h1);
+    batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    ring_batch();
+    set_mode(CHECK_STRICT, 1'b0);
+
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      configure_sweep(round);
+      ring_batch();
+      wait_cycles(20);
+      sweep_frames(round);
+      if (round == SWEEP_ROUNDS / 2)
+        read_tile_counters();
+    end
+    settle();
+    read_tile_counters();
+    log_state();
+    note($sformatf("%0d records at the port, %0d logged", top_model.port_records,
+                   top_model.logged_records));
+    if (top_model.port_records < 4000)
+      fail($sformatf("only %0d records in the sweep", top_model.port_records));
+  endtask
+
+  // ===========================================================================
+  // Test: registers
+  // ===========================================================================
+
+  // Ring edges, and the edge at which each header entered the top's node
+  longint ring_edge = 0;
+  bit     ring_previous_valid = 1'b1;
+  bit     watch_headers = 1'b0;
+  longint header_edges [$];
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (watch_headers && ring_in_valid === 1'b1 && !ring_previous_valid)
+      header_edges.push_back(ring_edge);
+    ring_previous_valid = (ring_in_valid === 1'b1);
+  end
+
+  function automatic logic [8:0] release_address(int node);
+    return (node == 0) ? ADDRESS_LOG_LOST : TILE_SEED + 9'd5;
+  endfunction
+
+  // Node n takes a header n ring edges after the top's node. A node answers
+  // busy until its own two-flop synchronizer has passed the release of rst_n,
+  // so a header at the second ring_clk edge after the release is refused.
+  // Headers follow each other every four cycles, and the release is placed so
+  // that one of them reaches each node of the group (group, group + 4 and
+  // group + 8) at that edge. A second header reaches each node later, when
+  // it must be taken.
+  task automatic release_check(int group);
+    int     packet [6];
+    int     node   [6];
+    longint first_edge;
+    longint second_edge;
+    longint reach;
+    int     p;
+
+    rst_n = 1'b0;
+    for (int t = 0; t < 8; t++)
+      tile_model[t].reset();
+    top_model.core_reset();
+    #(50ns);
+    @(negedge ring_clk);
+    header_edges.delete();
+    watch_headers = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      node[k] = 8 + group - 4 * (k % 3);
+      if (node[k] > 8)
+        u_ring.send(u_ring.header_of(4'd12, 1'b0, 9'h000), 32'h0, 1, 1'b1, packet[k]);
+      else
+        u_ring.send(u_ring.header_of(4'(node[k]), 1'b1, release_address(node[k])), random32(), 1,
+                    1'b0, packet[k]);
+    end
+
+    while (header_edges.size() == 0)
+      @(negedge ring_clk);
+    first_edge = header_edges[0];
+    second_edge = first_edge + 8 + group;
+    while (ring_edge < second_edge - 2)
+      @(negedge ring_clk);
+    if (ring_edge != second_edge - 2)
+      fail("release check: rst_n was released late");
+    #(ring_period / 4.0 * 1ns);
+    rst_n = 1'b1;
+
+    for (int k = 0; k < 6; k++)
+      u_ring.await(packet[k]);
+    watch_headers = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      if (header_edges.size() < 6 || header_edges[k] != first_edge + 4 * k) begin
+        fail("release check: the headers did not follow each other every four ring cycles");
+        break;
+      end
+      if (node[k] > 8)
+        continue;
+      p = packet[k] % 256;
+      reach = header_edges[k] + node[k];
+      if (reach <= second_edge && !u_ring.answer_busy[p])
+        fail($sformatf("node %0d took a write %0d ring edges after the release of rst_n", node[k],
+                       reach - second_edge + 2));
+      if (k >= 3 && !u_ring.answer_done[p])
+        fail($sformatf("node %0d refused a write %0d ring edges after the release of rst_n",
+                       node[k], reach - second_edge + 2));
+      if (u_ring.answer_done[p])
+        apply_write(4'(node[k]), release_address(node[k]), {u_ring.sent_word[p][1],
+                                                            u_ring.sent_word[p][2]});
+    end
+    for (int k = 0; k < 3; k++)
+      if (node[k] <= 8)
+        batch_read(node[k], release_address(node[k]));
+    ring_batch();
+  endtask
+
+  // A packet right behind another to the same node finds the first access
+  // under way and is answered busy. Reads then return each register's own
+  // value.
+  task automatic pipelined_pair(int node, logic first_write, logic [8:0] first_address,
+                                logic [8:0] second_address);
+    int packet [2];
+    int p;
+    ring_wait(16);
+    u_ring.send(u_ring.header_of(4'(node), first_write, first_address),
+                first_write ? random32() : 32'hC0DE_0000, 1, 1'b0, packet[0]);
+    u_ring.send(u_ring.header_of(4'(node), 1'b0, second_address), 32'hC0DE_0000, 1, 1'b0, packet[1]);
+    u_ring.await(packet[0]);
+    u_ring.await(packet[1]);
+    p = packet[0] % 256;
+    if (first_write && !u_ring.answer_done[p])
+      fail($sformatf("idle node %0d refused a write", node));
+    if (!first_write && !u_ring.answer_busy[p])
+      fail($sformatf("node %0d answered the first pass of a read", node));
+    if (u_ring.answer_done[p])
+      apply_write(4'(node), first_address, {u_ring.sent_word[p][1], u_ring.sent_word[p][2]});
+    if (!u_ring.answer_busy[packet[1] % 256])
+      fail($sformatf("node %0d took a read of %h while an access was under way", node,
+                     second_address));
+    batch_read(node, second_address);
+    batch_read(node, first_address);
+    ring_batch();
+  endtask
+
+  // Addresses that hold no register, beside the ends of each group
+  localparam logic [8:0] UNLISTED [10] = '{9'h003, 9'h00F, 9'h010 + 9'(GENERATORS), 9'h03F,
+                                          9'h040 + 9'(GENERATORS), 9'h07F,
+                                          9'h080 + 9'(2 * SLOTS), 9'h0FF, 9'h100 + 9'(4 * SLOTS),
+                                          9'h1FF};
+
+  logic [8:0] tile_registers [$];
+
+  initial begin
+    tile_registers.push_back(TILE_CTRL);
+    tile_registers.push_back(TILE_FIFO_DROPS);
+    tile_registers.push_back(TILE_SAMPLES);
+    for (int g = 0; g < GENERATORS; g++)
+      tile_registers.push_back(TILE_SEED + 9'(g));
+    for (int k = 0; k < GENERATORS; k++)
+      tile_registers.push_back(TILE_PROB + 9'(k));
+    for (int i = 0; i < 2 * SLOTS; i++)
+      tile_registers.push_back(TILE_SELECT + 9'(i));
+    for (int a = 0; a < 4 * SLOTS; a++)
+      tile_registers.push_back(TILE_SLOT + 9'(a));
+  end
+
+  function automatic void read_tile_registers();
+    for (int t = 0; t < 8; t++) begin
+      foreach (tile_registers[k])
+        batch_read(t + 1, tile_registers[k]);
+      foreach (UNLISTED[k])
+        batch_read(t + 1, UNLISTED[k]);
+    end
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] value;
+
+    for (int group = 0; group < 4; group++)
+      release_check(group);
+
+    wait_cycles(20);
+    for (int node = 1; node <= 8; node++) begin
+      pipelined_pair(node, 1'b1, TILE_SEED + 9'd6, TILE_SEED + 9'd7);
+      pipelined_pair(node, 1'b0, TILE_SEED + 9'd6, TILE_SEED + 9'd8);
+    end
+    pipelined_pair(0, 1'b1, ADDRESS_LOG_LOST, ADDRESS_ID);
+    pipelined_pair(0, 1'b0, ADDRESS_LOG_LOST, ADDRESS_ID);
+
+    // Every register of every tile written, then addresses that hold none.
+    // A FIFO_DROPS above 0 sends an overflow record, which waits at the merge.
+    set_mode(CHECK_ORDER, 1'b0);
+    for (int t = 0; t < 8; t++) begin
+      foreach (tile_registers[k]) begin
+        value = random32();
+        if (tile_registers[k] == TILE_FIFO_DROPS)
+          value[15:12] = 4'(t + 1);
+        if (tile_registers[k] == TILE_SEED + 9'(3 * t))
+          value = 32'h0;
+        batch_write(t + 1, tile_registers[k], value);
+      end
+      foreach (UNLISTED[k])
+        batch_write(t + 1, UNLISTED[k], random32());
+    end
+    ring_batch();
+    read_tile_registers();
+    ring_batch();
+    ring_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    settle();
+    if (top_model.port_records != 8)
+      fail($sformatf("%0d overflow records from the FIFO_DROPS writes, 8 expected",
+                     top_model.port_records));
+
+    // Reset values
+    core_reset(40ns);
+    wait_cycles(20);
+    read_tile_registers();
+    ring_batch();
+    set_mode(CHECK_STRICT, 1'b0);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1950,6 +2399,9 @@ module gavial_cdc_tb;
     #1;
     u_ring.latency = 9;
     u_ring.served_nodes = 16'h0FFF;
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 32'h0)
+      random_state = 32'h1;
 
     fork
       u_jtag.assert_trst(100ns);
@@ -1973,6 +2425,8 @@ module gavial_cdc_tb;
       "enable":   test_enable();
       "idle":     test_idle();
       "partial":  test_partial();
+      "tiles":    test_tiles();
+      "registers": test_registers();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

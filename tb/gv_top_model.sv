@@ -174,8 +174,8 @@ package gv_top_model_pkg;
       strict_last_edge = -1000;
     endfunction
 
-    // March C- leaves its own pattern in every SRAM
-    function void bist_end();
+    // March C- leaves its own pattern in every SRAM that it tests
+    function void bist_end(bit tag_tested = 1'b1);
       add_lost(count[0] + count[1]);
       for (int b = 0; b < 2; b++) begin
         count[b] = 0;
@@ -183,8 +183,9 @@ package gv_top_model_pkg;
         for (int a = 0; a < LOG_DEPTH; a++)
           word_known[b][a] = 1'b0;
       end
-      for (int e = 0; e < 256; e++)
-        tag_known[e] = 1'b0;
+      if (tag_tested)
+        for (int e = 0; e < 256; e++)
+          tag_known[e] = 1'b0;
       merge_hold = 1'b1;
       active_known = 1'b0;
     endfunction
