@@ -204,3 +204,14 @@ include tools/netlist.mk
 include tools/eqcheck.mk
 include tools/power.mk
 include tools/analysis.mk
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+
+# The committed pictures in doc/images are the routed layouts, scaled down
+# and reduced to 256 colours by ImageMagick.
+.PHONY: doc-images
+doc-images: $(TILE)/final.png $(TOP)/final.png
+	convert $(TOP)/final.png -resize 800x -colors 256 doc/images/gavial_cdc_routed.png
+	convert $(TILE)/final.png -resize 500x -colors 256 doc/images/gv_tile_routed.png

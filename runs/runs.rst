@@ -35,3 +35,13 @@ top_second_route            top       route     +0.7 (2)   0         +7.4      0
 
 Global-route overflow was 0 in every run that reached global route. The
 top's cell area counts its own cells only.
+
+2. RTL freeze
+=============
+
+RTL freeze is declared at commit 8354369, after the first whole sign-off
+runs of both levels and the project's checks (``project_checks.rst``). The
+runs since the first full pass asked for no change to the logic: the last
+change to ``rtl/`` was a comment on the scan chain order. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit.
