@@ -1,4 +1,13 @@
 name,figure,value
+gavial_cdc,bench_event_latency_cycles,11
+gavial_cdc,bench_events_per_cycle,1
+gavial_cdc,bench_idle_end_ns,3270.5
+gavial_cdc,bench_idle_start_ns,1230.5
+gavial_cdc,bench_partial_end_ns,9249
+gavial_cdc,bench_partial_start_ns,7889
+gavial_cdc,bench_samples_per_cycle,8
+gavial_cdc,bench_workload_end_ns,24289.3
+gavial_cdc,bench_workload_start_ns,22929.3
 gavial_cdc,cell_area_um2,1781.88
 gavial_cdc,core_area_um2,113575
 gavial_cdc,die_area_um2,115238
@@ -7,6 +16,7 @@ gavial_cdc,exceptions,32
 gavial_cdc,hold_slack_ns,0.007391
 gavial_cdc,max_delays_ns,10.68
 gavial_cdc,period_ns,0.68
+gavial_cdc,power_mw,51.1961
 gavial_cdc,setup_slack_ns,0.000669
 gavial_cdc,synth_cells,6992
 gavial_cdc,timed_endpoints,9193
