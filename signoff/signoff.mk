@@ -85,11 +85,13 @@ define newline
 endef
 CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
 
-# The source checks and the layout run side by side: the top's mutants take
-# about as long as both flows and their checks.
+# The source checks run before the layout. Side by side, the top's mutant
+# check (a bench build of about 13 GB and a proof of about 12 GB) and the
+# layout checks ran out of the machine's 48 GB.
 ci:
 	$(MAKE) check-model
-	$(MAKE) -j2 --output-sync=target ci-design ci-layout
+	$(MAKE) -j1 ci-design
+	$(MAKE) -j1 ci-layout
 
 ci-design:
 	$(MAKE) -j1 check-design
