@@ -2156,6 +2156,7 @@ module gavial_cdc_tb;
   task automatic test_tiles();
     logic [7:0] entry;
 
+    // Tag words for every slot in both classes, one in eight not logged
     for (int t = 0; t < 8; t++)
       for (int s = 0; s < SLOTS; s++)
         for (int c = 0; c < 2; c++) begin
@@ -2168,6 +2169,7 @@ module gavial_cdc_tb;
     ring_batch();
     set_mode(CHECK_STRICT, 1'b0);
 
+    // Sweep rounds, counters read halfway and at the end
     for (int round = 0; round < SWEEP_ROUNDS; round++) begin
       configure_sweep(round);
       ring_batch();
@@ -2342,6 +2344,7 @@ module gavial_cdc_tb;
     for (int group = 0; group < 4; group++)
       release_check(group);
 
+    // Back-to-back packets to each node
     wait_cycles(20);
     for (int node = 1; node <= 8; node++) begin
       pipelined_pair(node, 1'b1, TILE_SEED + 9'd6, TILE_SEED + 9'd7);

@@ -103,6 +103,13 @@ Open:
 - The top's own logic is 6,992 cells against the planned 25,000; it was not
   padded.
 - The margins are thin: +0.7 ps of setup and +7.4 ps of hold at the top.
+- An RTL defect found by the top bench: when a BIST run ends or is stopped
+  while records wait at the links, one record passes the merge in the
+  finish cycle, before MERGE_HOLD acts, and is tagged with the SRAM contents
+  left by the March test (specification 5.1 and 5.3). The bench's
+  BIST-under-load section selects no SRAM until the merge hold covers the
+  finish cycle. The fix is a change after RTL freeze, listed in
+  `signoff/pending`.
 - Three tile mutants survive and stand as weaknesses of the tile bench: an
   injector probability bit stuck at 0 (`gv_injector.sv` line 65), a leaf
   gate enable with `smp_valid` stuck at 1 (`gv_smp_in.sv` line 28, a power
@@ -120,9 +127,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's unit tests, then two parts side by side: the sign-off
-command's lock, design, bench, coverage and mutant checks at both levels,
-and the flow of both levels from RTL through detailed routing to GDS with
+It runs the model's unit tests, then the sign-off command's lock, design,
+bench, coverage and mutant checks at both levels (the top's mutant check
+needs about 25 GB at its peak, so nothing runs beside it), and then the
+flow of both levels from RTL through detailed routing to GDS with
 the floorplan checks, the sign-off command's early check and its layout
 checks (unconstrained endpoints, constraints that match nothing, macros,
 supplies, unrouted nets, router violations and slack, each failing unless
