@@ -22,9 +22,13 @@ early_input = $(firstword $(wildcard $(1)/$(PLACED_DEF)) $(1)/$(SYNTH_NETLIST))
 
 DESIGN_CHECKS  ?= lock,design,bench,coverage,mutants
 
+# The top's bench builds take up to 17 GB each, and one run of all its
+# design checks builds three at once, which ran out of the machine's 48 GB.
+# The top's mutants therefore run on their own.
 check-design:
 	$(SIGNOFF) run signoff/gv_tile.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile
-	$(SIGNOFF) run signoff/gavial_cdc.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gavial_cdc
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc.mutants
 
 # ---------------------------------------------------------------------------
 # Routed layouts
@@ -86,7 +90,7 @@ endef
 CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
 
 # The source checks run before the layout. Side by side, the top's mutant
-# check (a bench build of about 13 GB and a proof of about 12 GB) and the
+# check (a bench build of up to 17 GB and a proof of about 12 GB) and the
 # layout checks ran out of the machine's 48 GB.
 ci:
 	$(MAKE) check-model
