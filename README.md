@@ -162,6 +162,10 @@ netlist power, flat timing and the drop map.
 | `make signoff`       | all of the above and the whole sign-off of both levels     |
 | `make doc-images`    | the layout pictures in `doc/images`                        |
 
+In clean clones, the layout part of CI passed on commit 8857af3 and the
+design part on commit 023f2cd; CI takes about 55 minutes, over the 30-minute aim,
+because the top's mutant check needs the machine alone.
+
 `build/` is made by the flow. It may be a link to a folder elsewhere.
 
 ## Layout of the repository
