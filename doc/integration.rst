@@ -75,5 +75,6 @@ MBIST_CTRL and MBIST_STATUS. A run of all three SRAMs takes about 5,200
 
 The block expects VDD and VSS bumps on a 50 um pitch over its whole outline,
 alternating in a checkerboard. Its own share of the static drop budget is
-2.0% of the supply at the top level and 0.4% in each tile, at full-load
-power.
+1.7% of the supply at the top level and 0.7% in each tile, at full-load
+power, with each SRAM counted at 2.5 mW. Together they leave the 3% at
+1.25 x full load.

@@ -485,8 +485,65 @@ Static drop, top and tile together          1.25 x full load, each SRAM at   3% 
                                             deselected, fed at the bumps
 ==========================================  ===============================  ==========
 
+The static drop at full-load power (1.0 x) is shared between the levels,
+because their drops add. It is at most 0.7% of the supply per rail inside the
+tile, at the tile's own full-load workload, and 1.7% at the top, where each
+tile counts at that power and each SRAM at its enabled 2.5 mW. The sum, 2.4%,
+stays within the 3% at 1.25 x full load.
+
 At full load the tag SRAM and one log bank are enabled in every cycle and the
-other log bank is deselected. At least 92% of the flops are clock-gated and
+other log bank is deselected. The drop limits count all three SRAMs as
+enabled, which covers that case with margin. At least 92% of the flops are clock-gated and
 at most 28% of the logic cells are SLVT, counted on each level and on the
 chip (eight tiles and the top). Fill, decap and tap cells are not logic
 cells.
+
+8. Floorplan and size
+=====================
+
+The tile is a 3:2 rectangle of 117.07 x 78.03 um (9,135 um2) at 64% starting
+utilization, with signals on M1 to M6. The top places the eight tiles in two
+rows of four with 10 um channels, and its own logic and the three SRAMs in a
+52 um band along the north edge. Its die is 518.30 x 222.34 um (115,238 um2),
+with M7 straps over the tiles and an M8 and M9 mesh that carries power only.
+
+The sizes of the two levels are given in the following table. The cell
+settings are twice the expected synthesized cells, and the sign-off size check
+allows 1.5 times the setting. The plan's 25,000 cells for the top was an
+estimate made before any RTL existed. Its first synthesis gave about 7,000
+cells with every unit of the top present (links, merge, tagger, event output,
+log, MBIST, TAP, top registers, ring node and SRAM wrappers), so the setting
+is twice that figure and nothing is added to reach a size.
+
+====================  ==============================  ==============================
+Item                  Tile (``gv_tile``)              Top (``gavial_cdc``)
+====================  ==============================  ==============================
+Cell setting          78,000 (2 x 39,000)             14,000 (2 x 7,000, own logic)
+Synthesized cells     36,953                          6,992 (own logic)
+Die                   at most 9,140 um2               at most 115,300 um2
+Signal layers         M1 to M6                        M1 to M7 (M8 and M9 power only)
+Static drop, 1.0 x    0.7% per rail                   1.7% per rail
+====================  ==============================  ==============================
+
+The outlines were frozen with the RTL, so closure never grows them.
+
+The tile's cells (taps included, filler and decap cells aside) fill the core
+within the limits of the following table. The starting utilization is the
+requirement. The placer may fill up to 70%, which leaves the scan swap and
+the repairs during placement their room. After placement the clock tree adds
+its buffers and sizes up the clock gates, and hold repair adds delay buffers:
+in the first full pass this took the tile from 66.3% to 70.1% (3.4 points for
+the tree and its repair, 0.4 for the repair at global route, about 1,350 hold
+buffers in all). The routed ceiling adds that growth to the placement ceiling,
+and one more point for an ECO round as large as the tile's whole hold repair
+(1.2% of the core).
+
+==========================  ==========  ===================================
+Stage                       Limit       Reason
+==========================  ==========  ===================================
+Floorplan                   64% +/- 1   starting utilization, die cost
+Placed                      at most 70% placement ceiling
+Routed                      at most 75% 70% + 3.8 points of tree and repair
+                                        + 1.2 points of ECO room
+==========================  ==========  ===================================
+

@@ -3,13 +3,20 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on the top's own synthesized cells: twice the planned 25,000.
-cells = 50000
+# Cell setting for the top's own logic: twice the 7,000 of the first synthesis, which
+# corrected the planned 25,000; the size check allows 1.5 times it.
+cells = 14000
 
 # Static drop at full-load power. The block's 3% per rail holds at 1.25 x full load,
-# so the levels share 2.4% at 1.0 x: 2.0% at the top and 0.4% in the tile.
+# so the levels share 2.4% at 1.0 x: 1.7% at the top and 0.7% in the tile. Each tile
+# counts at its own run's power, which is its share of the full load.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.7
+
+# Each SRAM counts 2.5 mW when enabled and 0.2 mW when deselected. All three take the
+# enabled figure, which covers the full load's tag and active log bank with margin.
+[power]
+macro_mw.fakeram_256x64 = 2.5
 
 # Top signals stay on M1 to M7; M8 and M9 carry power only.
 [routing]
@@ -90,3 +97,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_event_latency_cycles"
 max    = 16
+
+# Outline at RTL freeze: two rows of four tiles, 10 um channels and the north band.
+[[goal]]
+figure = "die_area_um2"
+max    = 115300

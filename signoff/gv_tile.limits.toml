@@ -3,13 +3,14 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 39,000.
+# Cell setting: twice the planned 39,000; the size check allows 1.5 times it.
 cells = 78000
 
 # Static drop at full-load power. The block's 3% per rail holds at 1.25 x full load,
-# so the levels share 2.4% at 1.0 x: 0.4% in the tile and 2.0% at the top.
+# so the levels share 2.4% at 1.0 x: 0.7% in the tile and 1.7% at the top. The tile's
+# workload for this is its share of the top's full load.
 [limits]
-ir_drop_pct = 0.4
+ir_drop_pct = 0.7
 
 # Tile signals stay on M1 to M6.
 [routing]
@@ -39,3 +40,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_tile_samples_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze: 3:2 at 64% starting utilization, 117.07 x 78.03 um die.
+[[goal]]
+figure = "die_area_um2"
+max    = 9140
