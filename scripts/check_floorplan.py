@@ -48,7 +48,7 @@ def read_settings(settings, kit):
     read_text(kit)
     script = (
         f"source {{{kit}}}\nsource {{{settings}}}\n"
-        "foreach array {synth floorplan scan pdn place} {\n"
+        "foreach array {synth floorplan scan pdn place route} {\n"
         "  foreach key [lsort [array names $array]] {\n"
         "    puts \"$array\\t$key\\t[string map {\\n { }} [set ${array}($key)]]\"\n"
         "  }\n"
@@ -301,11 +301,13 @@ def run(arguments):
     cell_area = sum(sizes[master] for master, _ in design["components"].values() if not master.startswith(FILLERS))
     core_area = sum(width / dbu * row_height for width in design["rows"])
     utilization = cell_area / core_area
-    ceiling = float(setting(values, "place", "max_utilization"))
+    stage = "route" if arguments.routed else "place"
+    ceiling = float(setting(values, stage, "max_utilization"))
     check("utilization setting", float(setting(values, "floorplan", "utilization")) == TARGET_UTILIZATION,
           setting(values, "floorplan", "utilization"))
     check("cell utilization", TARGET_UTILIZATION <= utilization <= ceiling,
-          f"{100 * utilization:.1f}% of {core_area:.0f} um2, window {100 * TARGET_UTILIZATION:.0f} to {100 * ceiling:.0f}%")
+          f"{100 * utilization:.1f}% of {core_area:.0f} um2, window {100 * TARGET_UTILIZATION:.0f} to {100 * ceiling:.0f}%"
+          f" ({stage} ceiling)")
 
     # Starting utilization, with the growth of the scan swap
     if arguments.floorplan_def:
@@ -395,6 +397,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--synchronizers", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--routed", action="store_true", help="hold the DEF to the routed ceiling")
     arguments = parser.parse_args()
     try:
         passed = run(arguments)

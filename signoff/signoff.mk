@@ -55,7 +55,7 @@ check-cells:
 
 # Utilization, channels, orientations and layers of the routed levels
 check-routed:
-	$(PYTHON) scripts/check_floorplan.py --def $(TILE)/final.def --floorplan-def $(TILE)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --routed --def $(TILE)/final.def --floorplan-def $(TILE)/floorplan.def \
 	  --settings $(TILE_SETTINGS) --chains $(TILE)/place_chains.txt \
 	  --synchronizers $(TILE)/synth_synchronizers.txt
 	$(TOP_CHECK) --def $(TOP)/final.def

@@ -144,5 +144,9 @@ set route(setup_margin)       5
 set route(hold_margin)        10
 # Detailed routing starts only from a global route this close to timing, ps
 set route(least_wns)          -15
+# The routed cells may fill this much of the core: the placement ceiling, the
+# tree and the repairs after placement, and room for an ECO (specification,
+# section 8)
+set route(max_utilization)    0.75
 set route(fillers)            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set route(physical_cells)     {FILLER* TAPCELL*}
