@@ -38,9 +38,12 @@ check-flat-timing:
 	    FLAT_TOP_SPEF=$(subst CORNER,$${corner},$(FLAT_TOP_SPEF)) FLAT_TILE_SPEF=$(subst CORNER,$${corner},$(FLAT_TILE_SPEF)) \
 	    $(PNR) -exit -no_init -no_splash -threads $(ANALYSIS_THREADS) flow/top/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$run.log 2>&1 || status=1; \
-	  if grep -q '^flat ' $(FLAT_OUT)/$$run.log; then \
-	    grep '^flat ' $(FLAT_OUT)/$$run.log | tee -a $(FLAT_OUT)/summary.rpt; \
+	  line=$$(grep '^flat ' $(FLAT_OUT)/$$run.log); \
+	  if [ $$(grep -c '^flat ' $(FLAT_OUT)/$$run.log) -eq 1 ] && echo "$$line" | grep -Eq '$(FLAT_SUMMARY)'; then \
+	    echo "$$line" | tee -a $(FLAT_OUT)/summary.rpt; \
+	    case "$$line" in *PASS) ;; *) status=1 ;; esac; \
 	  else \
+	    echo "flat $$mode $$corner: no summary line that can be read" | tee -a $(FLAT_OUT)/summary.rpt; \
 	    tail -5 $(FLAT_OUT)/$$run.log; status=1; \
 	  fi; \
 	done; \
@@ -52,11 +55,14 @@ check-flat-timing:
 
 # Power by instance comes from the workload's activity on the flat netlist
 # where that has been written, else from the table of the top's last
-# sign-off run (IR_SOURCE, a .saif, .vcd or .tsv).
+# sign-off run (IR_SOURCE, a .saif, .vcd or .tsv). Tiles draw the power of
+# the tile's own sign-off run, and the top's sign-off report is only compared.
 IR_OUT            ?= $(BUILD)/ir_map
 IR_DEF            ?= $(TOP)/final.def
 IR_BUMPS          ?= signoff/gavial_cdc_bumps.toml
+IR_BUMP_MAP       ?= $(TOP)/bumps/bumps.csv
 IR_TILE_REPORT    ?= build/signoff/gv_tile/report.json
+IR_TOP_REPORT     ?= build/signoff/gavial_cdc/report.json
 IR_SOURCE         ?= $(firstword $(wildcard $(BUILD)/power/workload.saif $(BUILD)/power/workload.vcd) \
                      build/signoff/gavial_cdc/power/instances.tsv)
 IR_ACTIVITY_SCOPE ?= gavial_cdc_tb/dut
