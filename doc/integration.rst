@@ -41,6 +41,35 @@ Each reset may be asserted at any time, and each must stay low for at least
 40 ns. After ``ring_rst_n`` is released the host must send nothing on the
 ring for 8 ``ring_clk`` cycles.
 
+2.1 Clock reference
+-------------------
+
+The port budgets of the block's SDC count from each clock's arrival at the
+block's own registers, and not from its clock port. For each clock the
+reference is the mean arrival over the top level's edge-triggered
+registers, each at the edge that triggers it and midway between its early
+and late arrival. The tiles' registers and the SRAMs are not counted. The
+registers outside the block that drive or take its ports must be clocked
+at this arrival, or their budgets moved by the difference. The reference
+of the current layout is listed in the following table, in ps after the
+clock edge at the block's clock port, with every port driven by a
+BUFx4_ASAP7_75t_R.
+
+=========  =========  ======  ======
+Clock      Registers  SS      FF
+=========  =========  ======  ======
+clk        1,510      562.4   349.5
+ring_clk   109        424.2   270.5
+jtag_tck   53         211.8   137.3
+=========  =========  ======  ======
+
+Nine of the ``jtag_tck`` registers take the falling edge. Setup budgets
+count from the late arrival at the register nearest the mean, and hold
+budgets from its early arrival, which for ``clk`` at SS are about 601 ps
+and 524 ps under the 5% on-chip variation. The figures change with each
+layout, and the sign-off run reports them as
+``clock_arrival_CLOCK_MODE_CORNER_ns``.
+
 3. Bring-up sequence
 ====================
 
