@@ -11,12 +11,13 @@ foreach library [kit_libs $synth(vt) TT] {
 read_db $::out_dir/pdn.odb
 source $kit(rc_script)
 
-# The platform gives M8 and M9 no resistance. These are the values that the
-# sign-off drop check takes.
-set_layer_rc -layer M8 -resistance $ir(m8_resistance)
-set_layer_rc -layer M9 -resistance $ir(m9_resistance)
-
+# The drop analysis reads each layer's sheet resistance and each via's
+# resistance from the database, which the technology LEF leaves at zero.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+dict for {layer ohms} $ir(sheet_ohms) {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # ---------------------------------------------------------------------------
 # Loads at full load

@@ -161,5 +161,9 @@ set ir(logic_mw)             8.0
 set ir(sram_active_mw)       2.5
 set ir(sram_idle_mw)         0.2
 set ir(sram_active)          {tag log0}
+# Sheet resistance of each layer in ohm and of each via cut in ohm: the
+# platform's values per um times the layer's minimum width. The platform
+# gives M8 and M9 none, so they take M7's, as the sign-off's drop check does.
+set ir(sheet_ohms)           {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
 set ir(m8_resistance)        0.01
 set ir(m9_resistance)        0.01
