@@ -11,6 +11,16 @@ def   = "build/gavial_cdc/final.def"
 gds   = "build/gavial_cdc/final.gds"
 
 # ===========================================================================
+# Power
+# ===========================================================================
+
+# Power and drop are taken over the workload's full-load window, which the
+# bench prints, and not over its configuration through the ring.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ===========================================================================
 # Modes
 # ===========================================================================
 
