@@ -27,7 +27,10 @@ FLAT_TILE_SPEF    ?= $(FLAT_TILE_SIGNOFF)/parasitics/CORNER.spef
 FLAT_RUNS         ?= func_SS func_FF shift_SS shift_FF
 
 # Every mode and corner runs in a session of its own, and all run before
-# the check fails.
+# the check fails. A run passes only on exit 0 with exactly one summary line,
+# which must hold all four slack figures and PASS.
+FLAT_SUMMARY = ^flat [a-z]+ +[A-Z]+ +setup register [-+][0-9.]+ port [-+][0-9.]+ +hold register [-+][0-9.]+ port [-+][0-9.]+ +unannotated [0-9]+ +(PASS|FAIL)$$
+
 check-flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@: > $(FLAT_OUT)/summary.rpt; status=0; \
