@@ -90,4 +90,4 @@ endif
 	$(ANALYSIS_ENV) FLOW_OUT=$(IR_OUT) FLOW_SDC=constraints/gavial_cdc_func.sdc TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
 	  IR_STEP=drop IR_DEF=$(IR_DEF) IR_POWER=$(IR_POWER) IR_SOURCE=$(IR_SOURCE) IR_TILE_FIGURES=$(IR_OUT)/tile.txt \
 	  IR_BUMPS=$(IR_BUMPS) $(call run_analysis,flow/top/ir_map.tcl,$(IR_OUT)/drop.log)
-	$(PYTHON) scripts/ir_map.py map --dir $(IR_OUT)
+	$(PYTHON) scripts/ir_map.py map --dir $(IR_OUT) --bumps $(IR_BUMP_MAP) --top-report $(IR_TOP_REPORT)
