@@ -96,11 +96,15 @@ def read_voltages(path, rail, supply):
     return np.array(points)
 
 
+def read_tile(facts):
+    return dict(line.split() for line in Path(facts["tile_figures"][0]).read_text().splitlines())
+
+
 def verdict(directory):
     facts = read_facts(directory / "drop.txt")
     supply = float(facts["supply"][0])
     limit_mv = float(facts["limit_pct"][0]) / 100 * supply * 1e3
-    tile = dict(line.split() for line in Path(facts["tile_figures"][0]).read_text().splitlines())
+    tile = read_tile(facts)
     tile_power_mw = float(tile["power_mw"])
     with (directory / "blocks.csv").open() as stream:
         blocks = list(csv.DictReader(stream))
@@ -131,10 +135,93 @@ def verdict(directory):
     return facts, supply, limit_mv, blocks, results
 
 
-def write_report(directory, facts, supply, limit_mv, blocks, results):
+# ---------------------------------------------------------------------------
+# Bump map and sign-off figures
+# ---------------------------------------------------------------------------
+
+def read_bumps(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+    with path.open() as stream:
+        bumps = [(row["net"], float(row["x_um"]), float(row["y_um"]), float(row["pad_um"])) for row in csv.DictReader(stream)]
+    if not bumps:
+        fail(f"{path} holds no bump")
+    return bumps
+
+
+def read_feeds(directory, rail):
+    points = []
+    for line in (directory / f"{rail}.vsrc").read_text().splitlines():
+        x, y = (float(value) for value in line.split(",")[:2])
+        points.append((x, y))
+    return points
+
+
+# Every feed point must lie under a pad of its own rail, and every pad must
+# hold one, or the feed list is not of this bump map.
+def check_feeds(directory, bumps):
+    lines = []
+    for rail in RAILS:
+        pads = [(x, y, pad / 2) for net, x, y, pad in bumps if net == rail]
+        feeds = read_feeds(directory, rail)
+        stray = [point for point in feeds if not any(abs(point[0] - x) <= half and abs(point[1] - y) <= half
+                                                     for x, y, half in pads)]
+        unfed = [(x, y) for x, y, half in pads if not any(abs(px - x) <= half and abs(py - y) <= half
+                                                          for px, py in feeds)]
+        text = f"{rail} {len(feeds)} feed points under {len(pads)} pads"
+        if stray:
+            text += f", {len(stray)} under no pad, first at ({stray[0][0]:.2f}, {stray[0][1]:.2f})"
+        if unfed:
+            text += f", {len(unfed)} pads without a point, first at ({unfed[0][0]:.2f}, {unfed[0][1]:.2f})"
+        lines.append((text, bool(stray or unfed)))
+    return lines
+
+
+def signoff_drop(path):
+    report = json.loads(path.read_text())
+    items = {item["name"]: item["text"] for item in report.get("checks", {}).get("ir", {}).get("items", [])}
+    drops = {}
+    for rail in RAILS:
+        match = re.match(r"([0-9.]+) %", items.get(f"drop/{rail}", ""))
+        if not match:
+            return None, None
+        drops[rail] = float(match.group(1))
+    return drops, report.get("figures", {}).get("power_mw")
+
+
+# The map's figure for both levels against the two sign-off figures, each
+# taken to the map's margin. The sign-off draws a tile's current at the
+# middle of each supply strap, which adds a drop along the strap that a
+# tile drawing over its whole strap does not have, so the map lies below.
+def compare_signoff(facts, supply, results, top_report):
+    tile = read_tile(facts)
+    scale = float(facts["load_scale"][0])
+    if top_report is None or not top_report.is_file():
+        return [f"sign-off       not compared: no report of the top at {top_report}"]
+    top, top_mw = signoff_drop(top_report)
+    if top is None:
+        return [f"sign-off       not compared: {top_report} has no drop figure of each rail"]
+    load_mw = sum(float(facts[f"load_{kind}"][0]) for kind in ("top", "tile", "sram")) / scale
+    power = f"{top_mw:.2f} mW" if isinstance(top_mw, (int, float)) else "no figure"
+    lines = [f"sign-off       tile {facts['tile_figures'][0]}, top {top_report}",
+             f"               top's power {power}, the map's {load_mw:.2f} mW at 1.0 x",
+             f"               in % of the supply, not judged: the two sign-off figures at 1.0 x, their sum and the",
+             f"               top's at {scale} x, and the map's for both levels and for the top alone",
+             f"{'rail':<5} {'tile':>9} {'top':>9} {'sum_x':>9} {'map':>9} {'top_x':>9} {'map_top':>9}"]
+    for rail in RAILS:
+        tile_pct = float(tile[f"{rail}_pct"])
+        sum_pct = scale * (tile_pct + top[rail])
+        map_pct = 100 * results[rail][0] / (supply * 1e3)
+        map_top = 100 * float(facts[f"worst_{rail}"][0]) / (supply * 1e3)
+        lines.append(f"{rail:<5} {tile_pct:9.3f} {top[rail]:9.3f} {sum_pct:9.3f} {map_pct:9.3f} "
+                     f"{scale * top[rail]:9.3f} {map_top:9.3f}")
+    return lines
+
+
+def write_report(directory, facts, supply, limit_mv, blocks, results, bumps, top_report):
     lines = [
         f"power source   {facts['power_source'][0]} ({float(facts['source_mw'][0]):.2f} mW in its table)",
-        f"tile figures   {facts['tile_figures'][0]}",
+        f"tile figures   {facts['tile_figures'][0]} ({float(facts['tile_mw'][0]):.3f} mW a tile at 1.0 x)",
         f"load scale     {facts['load_scale'][0]} x full load",
         f"loads          top cells {float(facts['load_top'][0]):.2f} mW, tiles {float(facts['load_tile'][0]):.2f} mW, "
         f"SRAMs {float(facts['load_sram'][0]):.2f} mW",
@@ -156,11 +243,33 @@ def write_report(directory, facts, supply, limit_mv, blocks, results):
     if missing > 0.01 * (powered + missing):
         failed = True
         lines.append(f"{missing} logic cells have no power, so the table is not of this layout")
+
+    # Each tile draws its own run's power, which must cover what the top's
+    # workload gives it where the table has the tile's cells.
+    tile_mw = float(facts["tile_mw"][0])
+    tables = [float(block["table_mw"]) for block in blocks if block["kind"] == "tile"]
+    if max(tables, default=0.0) <= 0.0:
+        lines.append("tile load      the table counts tiles apart, so the tile's own run is taken as its share")
+    elif max(tables) > 1.05 * tile_mw:
+        failed = True
+        lines.append(f"tile load      the top's workload gives a tile {min(tables):.3f} to {max(tables):.3f} mW, "
+                     f"over its own run's {tile_mw:.3f} mW, so the map is not at full load")
+    else:
+        lines.append(f"tile load      the top's workload gives a tile {min(tables):.3f} to {max(tables):.3f} mW, "
+                     f"within 5% of its own run's {tile_mw:.3f} mW")
+
+    lines.append("")
+    for text, stale in check_feeds(directory, bumps):
+        failed |= stale
+        lines.append(f"bumps          {text}{'  FAIL' if stale else ''}")
+    lines += [""] + compare_signoff(facts, supply, results, top_report)
+
     lines += ["", "blocks: top drop at the power pins and the tile's own drop, in mV",
-              f"{'name':<22} {'power_mw':>9} {'VDD_top':>8} {'VDD_tile':>8} {'VSS_top':>8} {'VSS_tile':>8}"]
+              f"{'name':<22} {'power_mw':>9} {'table_mw':>9} {'VDD_top':>8} {'VDD_tile':>8} {'VSS_top':>8} {'VSS_tile':>8}"]
     for block in blocks:
-        lines.append(f"{block['name']:<22} {float(block['power_mw']):9.3f} {block['VDD_top']:8.3f} "
-                     f"{block['VDD_inner']:8.3f} {block['VSS_top']:8.3f} {block['VSS_inner']:8.3f}")
+        table = f"{float(block['table_mw']):9.3f}" if block["kind"] == "tile" else f"{'-':>9}"
+        lines.append(f"{block['name']:<22} {float(block['power_mw']):9.3f} {table} "
+                     f"{block['VDD_top']:8.3f} {block['VDD_inner']:8.3f} {block['VSS_top']:8.3f} {block['VSS_inner']:8.3f}")
     lines += ["", "FAIL" if failed else "PASS"]
     (directory / "ir_map.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -213,7 +322,7 @@ def write_png(path, image):
                      + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
 
 
-def draw(directory, rail, facts, supply, blocks, results, pixels_per_um):
+def draw(directory, rail, facts, supply, blocks, results, bumps, pixels_per_um, path):
     points = read_voltages(directory / f"{rail}.voltage.csv", rail, supply)
     die_width, die_height = (float(value) for value in facts["die"])
     top_mv = max(results[rail][0], 1e-6)
@@ -253,11 +362,22 @@ def draw(directory, rail, facts, supply, blocks, results, pixels_per_um):
         image[by1:by0 + 1, [bx0, bx1]] = 230
         image[[by1, by0], bx0:bx1 + 1] = 230
 
-    for line in (directory / f"{rail}.vsrc").read_text().splitlines():
-        x, y = (float(value) for value in line.split(",")[:2])
+    # Pads of the bump map, the other rail's dimmed, and the feed points
+    for net, x, y, pad in bumps:
+        bx0, by0 = to_pixel(x - pad / 2, y - pad / 2)
+        bx1, by1 = to_pixel(x + pad / 2, y + pad / 2)
+        bx0, bx1 = max(bx0, 0), min(bx1, width - 1)
+        by1, by0 = max(by1, 0), min(by0, height - 1)
+        shade = 255 if net == rail else 110
+        image[by1:by0 + 1, [bx0, bx1]] = shade
+        image[[by1, by0], bx0:bx1 + 1] = shade
+
+    dot = 2 if pixels_per_um >= 2 else 1
+    for x, y in read_feeds(directory, rail):
         px, py = to_pixel(x, y)
-        image[py - 2:py + 3, px - 2:px + 3] = 255
-        image[py - 1:py + 2, px - 1:px + 2] = 0
+        image[py - dot:py + dot + 1, px - dot:px + dot + 1] = 255
+        if dot > 1:
+            image[py - 1:py + 2, px - 1:px + 2] = 0
 
     # Worst place, then the scale from no drop to the worst
     name = results[rail][1]
@@ -281,19 +401,37 @@ def draw(directory, rail, facts, supply, blocks, results, pixels_per_um):
     text(image, bar_x + 28, bar_top, f"{top_mv:.2f}")
     text(image, bar_x + 28, bar_top + 20, "mV")
     text(image, bar_x + 28, bar_bottom - 14, "0")
-    write_png(directory / f"{rail}.png", image)
+    write_png(path, image)
+
+
+def read_run(directory):
+    for name in ("drop.txt", "blocks.csv", "VDD.voltage.csv", "VSS.voltage.csv", "VDD.vsrc", "VSS.vsrc"):
+        if not (directory / name).is_file():
+            fail(f"missing {directory / name}")
+    return verdict(directory)
 
 
 def drop_map(args):
     directory = Path(args.dir)
-    for name in ("drop.txt", "blocks.csv", "VDD.voltage.csv", "VSS.voltage.csv", "VDD.vsrc", "VSS.vsrc"):
-        if not (directory / name).is_file():
-            fail(f"missing {directory / name}")
-    facts, supply, limit_mv, blocks, results = verdict(directory)
-    failed = write_report(directory, facts, supply, limit_mv, blocks, results)
+    bumps = read_bumps(Path(args.bumps))
+    facts, supply, limit_mv, blocks, results = read_run(directory)
+    top_report = Path(args.top_report) if args.top_report else None
+    failed = write_report(directory, facts, supply, limit_mv, blocks, results, bumps, top_report)
     for rail in RAILS:
-        draw(directory, rail, facts, supply, blocks, results, args.scale)
+        draw(directory, rail, facts, supply, blocks, results, bumps, args.scale, directory / f"{rail}.png")
     sys.exit(1 if failed else 0)
+
+
+# Smaller copies for the documents, named PREFIX + rail
+def pictures(args):
+    directory = Path(args.dir)
+    bumps = read_bumps(Path(args.bumps))
+    facts, supply, limit_mv, blocks, results = read_run(directory)
+    for rail in RAILS:
+        path = Path(f"{args.prefix}{rail}.png")
+        path.parent.mkdir(parents=True, exist_ok=True)
+        draw(directory, rail, facts, supply, blocks, results, bumps, args.scale, path)
+        print(f"wrote {path}")
 
 
 def main():
@@ -309,8 +447,16 @@ def main():
     table.set_defaults(run=power_table)
     drop = commands.add_parser("map", help="verdict and pictures from the drop run")
     drop.add_argument("--dir", required=True)
+    drop.add_argument("--bumps", required=True, help="bump map, net,x_um,y_um,pad_um")
+    drop.add_argument("--top-report", help="the top's sign-off report, for the comparison")
     drop.add_argument("--scale", type=float, default=2.0, help="pixels per um")
     drop.set_defaults(run=drop_map)
+    picture = commands.add_parser("pictures", help="pictures of a finished drop run, one a rail")
+    picture.add_argument("--dir", required=True)
+    picture.add_argument("--bumps", required=True, help="bump map, net,x_um,y_um,pad_um")
+    picture.add_argument("--prefix", required=True, help="path of each picture but its rail and .png")
+    picture.add_argument("--scale", type=float, default=1.2, help="pixels per um")
+    picture.set_defaults(run=pictures)
     args = parser.parse_args()
     args.run(args)
 

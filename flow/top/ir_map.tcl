@@ -80,13 +80,16 @@ read_lef $::env(TOP_TILE_LEF)
 read_def $def_file
 source $kit(rc_script)
 
-# The platform gives M8 and M9 no resistance. These are the values that the
-# sign-off drop check takes.
-set_layer_rc -layer M8 -resistance $ir(m8_resistance)
-set_layer_rc -layer M9 -resistance $ir(m9_resistance)
+# The technology LEF leaves every layer at zero resistance, and the platform
+# gives M8 and M9 no wire values, so the sheet and via values go into the
+# database as in the grid-only run.
+set tech [ord::get_db_tech]
+dict for {layer ohms} $ir(sheet_ohms) {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set dbu   [$tech getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
 # Loads
@@ -113,9 +116,12 @@ set stream [open $tile_file r]
 set tile_figures [dict create {*}[read $stream]]
 close $stream
 
-# Drop is linear in the current, so every load is scaled by the margin. A
-# tile row of 0 W (the sign-off table counts tiles apart) takes the power of
-# the tile's own run.
+# Drop is linear in the current, so every load is scaled by the margin. Each
+# tile draws the power of the tile's own sign-off run, as in the sign-off's
+# drop check of the top. The table's sum of the tile's cells is kept beside
+# it, so the map can tell whether that run covers the top's workload. The
+# tool spreads a tile's current over its M6 straps where the M7 straps
+# cross them, as the tile draws it.
 set load_scale 1.25
 set limit_pct  3.0
 set loads [dict create top 0.0 tile 0.0 sram 0.0]
@@ -123,17 +129,18 @@ set powered 0
 set missing 0
 set blocks {}
 foreach inst [$block getInsts] {
-  set name   [string map {\\ ""} [$inst getName]]
-  set master [[$inst getMaster] getName]
+  set name     [string map {\\ ""} [$inst getName]]
+  set master   [[$inst getMaster] getName]
+  set table_mw 0.0
   if {$master eq $floorplan(sram_master)} {
     regexp {u_sram_(tag|log0|log1)} $name -> role
     set power_mw [expr {$role in $ir(sram_active) ? $ir(sram_active_mw) : $ir(sram_idle_mw)}]
     set kind sram
   } elseif {$master eq $floorplan(tile_master)} {
-    set power_mw [expr {[dict exists $source_power $name] ? [dict get $source_power $name] * 1e3 : 0.0}]
-    if {$power_mw <= 0.0} {
-      set power_mw [dict get $tile_figures power_mw]
+    if {[dict exists $source_power $name]} {
+      set table_mw [expr {[dict get $source_power $name] * 1e3}]
     }
+    set power_mw [dict get $tile_figures power_mw]
     set kind tile
   } elseif {[dict exists $source_power $name]} {
     set power_mw [expr {[dict get $source_power $name] * 1e3}]
@@ -156,7 +163,7 @@ foreach inst [$block getInsts] {
   if {$kind ne "top"} {
     set box [$inst getBBox]
     lappend blocks [list $kind $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [expr {$power * 1e3}]]
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [expr {$power * 1e3}] $table_mw]
   }
 }
 
@@ -216,7 +223,12 @@ foreach net {VDD VSS} {
     if {$drop > [lindex $worst 0]} {
       set worst [list $drop $name $x $y]
     }
-    dict set pin_drop $net [string map {\\ ""} $name] $drop
+
+    # An instance can have several rows, so keep its worst.
+    set key [string map {\\ ""} $name]
+    if {![dict exists $pin_drop $net $key] || $drop > [dict get $pin_drop $net $key]} {
+      dict set pin_drop $net $key $drop
+    }
   }
   close $stream
   dict set worst_drop $net $worst
@@ -235,6 +247,7 @@ puts $stream "limit_pct    $limit_pct"
 puts $stream "power_source $::env(IR_SOURCE)"
 puts $stream "source_mw    [format %.3f [expr {$source_total * 1e3}]]"
 puts $stream "tile_figures $tile_file"
+puts $stream "tile_mw      [dict get $tile_figures power_mw]"
 puts $stream "die          [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
 foreach kind {top tile sram} {
   puts $stream [format "load_%-7s %.3f" $kind [expr {[dict get $loads $kind] * 1e3}]]
@@ -247,13 +260,14 @@ foreach net {VDD VSS} {
 close $stream
 
 set stream [open $report_dir/blocks.csv w]
-puts $stream "kind,name,xmin,ymin,xmax,ymax,power_mw,VDD_mv,VSS_mv"
+puts $stream "kind,name,xmin,ymin,xmax,ymax,power_mw,table_mw,VDD_mv,VSS_mv"
 foreach entry $blocks {
-  lassign $entry kind name xmin ymin xmax ymax power_mw
+  lassign $entry kind name xmin ymin xmax ymax power_mw table_mw
   set drops [lmap net {VDD VSS} {
     expr {[dict exists $pin_drop $net $name] ? [format %.4f [expr {[dict get $pin_drop $net $name] * 1e3}]] : ""}
   }]
-  puts $stream [join [list $kind $name {*}[lmap value [list $xmin $ymin $xmax $ymax $power_mw] {format %.3f $value}] {*}$drops] ,]
+  set values [lmap value [list $xmin $ymin $xmax $ymax $power_mw $table_mw] {format %.3f $value}]
+  puts $stream [join [list $kind $name {*}$values {*}$drops] ,]
 }
 close $stream
 
