@@ -105,7 +105,9 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[5]}]
 # ===========================================================================
 
 # rst_n is asserted asynchronously and released by a synchronizer in each
-# domain, so only its delay to them is bounded (the top keeps 280 ps).
+# domain, so only its delay to them is bounded. The top aims its part at the
+# tile's pins within 480 ps, and the routed path here takes about 110 ps at
+# SS, so the flat run holds the whole path to the top's 680 ps.
 set_max_delay -ignore_clock_latency 400 -from [get_ports rst_n]
 # rst_n has no hold or removal relation to any clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -9,6 +9,7 @@ source flow/top/load.tcl
 load_top_stage cts $cts(corners)
 set ::clock_tree_built 1
 read_sdc $::sdc_file
+aim_reset_pins
 set_propagated_clock [all_clocks]
 set_dont_use $synth(dont_use)
 

@@ -30,3 +30,13 @@ proc insts_of {master_name} {
   }
   return $found
 }
+
+# A tile's Liberty states the tile's part of the reset bound as a setup arc
+# against its clock pin, which credits the tile's clock insertion to the
+# top's reset paths. So the flow aims the resets at the tile pins within
+# place(reset_pin_ps), leaving the tile's own path (about 110 ps at SS)
+# inside the constraints' 680 ps, which the flat run checks.
+proc aim_reset_pins {} {
+  set_max_delay -ignore_clock_latency $::place(reset_pin_ps) -from [get_ports {rst_n ring_rst_n}] \
+    -to [get_pins {u_tile*/rst_n u_tile*/ring_rst_n}]
+}

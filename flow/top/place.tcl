@@ -4,6 +4,7 @@
 
 source $::env(FLOW_COMMON)/stage.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source flow/top/load.tcl
 source flow/top/chains.tcl
 
 read_views
@@ -290,6 +291,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length $place(max_wire)
 read_sdc $::sdc_file
+aim_reset_pins
 detailed_placement
 
 estimate_parasitics -placement

@@ -9,6 +9,7 @@ load_top_stage grt $cts(corners)
 set_dont_use $synth(dont_use)
 set ::clock_tree_built 1
 read_sdc $::sdc_file
+aim_reset_pins
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $place(min_layer)-$place(max_layer) -clock $place(clock_min)-$place(max_layer)
 

@@ -72,7 +72,9 @@ set scan(column_width)       4.0
 set pdn(rail_width)          0.018
 set pdn(m5)                  {0.12 4.32 1.5}
 set pdn(m6)                  {0.288 4.32 1.5}
-set pdn(m7)                  {0.544 8.64 2.0}
+# M7 crosses each tile's M6 supply straps every 4.32 um, which halves the
+# run of tile current along a strap to the nearest via array.
+set pdn(m7)                  {0.544 4.32 1.0}
 set pdn(m8)                  {1.6 5.44 1.0}
 set pdn(m9)                  {1.6 5.44 1.0}
 set pdn(sram_m5)             {0.12 2.88 1.0}
@@ -93,6 +95,8 @@ set place(link_height)       12.0
 set place(max_wire)          60
 set place(adjustment)        0.25
 set place(port_buffer)       BUFx6f_ASAP7_75t_L
+# Reset arrival at the tile pins that the flow aims at, ps
+set place(reset_pin_ps)      480
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -118,6 +122,10 @@ set cts(align_buffer)        BUFx4_ASAP7_75t_L
 set cts(align_step)          20
 set cts(align_limit)         8
 set cts(tile_lag)            15
+
+# Setup of the sample paths fell 5 to 9 ps from the estimate after the tree
+# to the routed top's sign-off, in ps. The tile pins' steps allow for it.
+set cts(window_setup_loss)   8
 
 # Repair after the tree, with the fast corner for hold, margins in ps
 set cts(corners)             {SS FF}
@@ -149,14 +157,15 @@ set route(fill_cells)        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_A
 # Grid-only drop (TT, full load)
 # ---------------------------------------------------------------------------
 
-# Loads are estimates until the power run of the routed levels replaces them:
-# each tile takes 11% of a 110 mW full load, the top's logic what is left
-# after the tiles and the SRAMs.
+# Loads of the grid-only run before the routed levels' power is known: each
+# tile at its share of the top's full load (20.0 mW at TT from netlist
+# activity), the top's logic with margin, the tag SRAM and one log bank
+# enabled. The sign-off's limit is the specification's share of the drop.
 set ir(supply)               0.70
-set ir(limit_pct)            2.0
+set ir(limit_pct)            1.7
 set ir(bump_pitch)           50.0
 set ir(bump_pad)             16.0
-set ir(tile_mw)              12.1
+set ir(tile_mw)              20.0
 set ir(logic_mw)             8.0
 set ir(sram_active_mw)       2.5
 set ir(sram_idle_mw)         0.2
@@ -165,5 +174,3 @@ set ir(sram_active)          {tag log0}
 # platform's values per um times the layer's minimum width. The platform
 # gives M8 and M9 none, so they take M7's, as the sign-off's drop check does.
 set ir(sheet_ohms)           {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8 M6 0.380 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401}
-set ir(m8_resistance)        0.01
-set ir(m9_resistance)        0.01
