@@ -11,7 +11,8 @@ The project's flat timing check (``make check-flat-timing``) times the routed
 top with the routed tile under each of its eight instances, one mode and
 corner a session. It failed at func SS on the top's sample ports while every
 path between registers passed. Every figure is from the top that
-``make top`` rebuilt after commit bcc0f6c and the tile of the same tree, read
+``make top`` built from the tree of commit bcc0f6c with the merge held in the
+BIST finish cycle, and the tile of the same tree, read
 as the sign-off command's slack checks of both levels exported and extracted
 them (``FLAT_TOP_SIGNOFF`` and ``FLAT_TILE_SIGNOFF`` set to those runs).
 
@@ -133,6 +134,24 @@ leave out. The path is seen whole only in the flat run.
 The sample paths also fail the top's own sign-off slack check on this
 layout (-1.4 ps from ``smp_data[380]`` to ``u_tile3/smp_data[92]``, 4
 endpoints), so they are a miss of the layout and not of the flat view.
+
+4.1 After the layout fixes
+--------------------------
+
+Both misses were then fixed in the top's layout (commit edefd6e): the flow
+aims the resets at the tile pins within 480 ps, because the tile's Liberty
+credits the tile's clock insertion to the reset paths, and each tile's clock
+pin is aimed at its own sample window. The flat check on that layout, with
+the slack runs of both levels on the same tree, passes:
+
+=========  ==========================  ==========================
+Run        Setup, register / port      Hold, register / port
+=========  ==========================  ==========================
+func SS    +14.4 / +14.7               +32.4 / +15.0
+func FF    +235.8 / +153.4             +9.0 / +5.8
+shift SS   +4456.9 / +691.7            +32.4 / +15.0
+shift FF   +4732.3 / +840.3            +9.0 / +5.8
+=========  ==========================  ==========================
 
 5. Bad inputs
 =============

@@ -15,26 +15,26 @@ stage it reached. Slacks are at SS for setup and at FF for hold, in ps. The
 record of each run is the file named in the first column, which may hold
 several stages.
 
-==========================  ========  ========  =========  ========  ========  =====  ===========
-Run                         Level     Stage     WNS        TNS       Hold      DRC    Cell area
-==========================  ========  ========  =========  ========  ========  =====  ===========
-tile_trial_placement        gv_tile   synth     -110 (1)   -1667     --        --     5,099 um2
-tile_trial_placement        gv_tile   place     -2.4       -5.1      --        --     5,704 um2
-tile_first_route            gv_tile   route     +11.3      0         +8.7      0      5,956 um2
-top_first_route             top       place     -79.0      -491      --        --     1,401 um2
-top_first_route             top       grt       -20.6      -35.9     +3.0      --     see record
-top_first_route             top       route     +1.1 (2)   0         +5.3      0      see record
-tile_first_route            gv_tile   route     +12.1 (2)  0         +9.0      0      6,080 um2
-top_second_route            top       route     -23.1 (2)  --        +9.7      0      see record
-top_second_route            top       route     +0.7 (2)   0         +7.4      0      see record
-==========================  ========  ========  =========  ========  ========  =====  ===========
+==========================  ========  ========  =========  ========  ========  ========  =====  ===========
+Run                         Level     Stage     WNS        TNS       Hold      Overflow  DRC    Cell area
+==========================  ========  ========  =========  ========  ========  ========  =====  ===========
+tile_trial_placement        gv_tile   synth     -110 (1)   -1667     --        --        --     5,099 um2
+tile_trial_placement        gv_tile   place     -2.4       -5.1      --        --        --     5,704 um2
+tile_first_route            gv_tile   route     +11.3      0         +8.7      0         0      5,956 um2
+top_first_route             top       place     -79.0      -491      --        --        --     1,401 um2
+top_first_route             top       grt       -20.6      -35.9     +3.0      0         --     see record
+top_first_route             top       route     +1.1 (2)   0         +5.3      0         0      see record
+tile_first_route            gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
+top_second_route            top       route     -23.1 (2)  --        +9.7      0         0      see record
+top_second_route            top       route     +0.7 (2)   0         +7.4      0         0      see record
+==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
 
 (2) From the sign-off run, which extracts the parasitics afresh.
 
-Global-route overflow was 0 in every run that reached global route. The
-top's cell area counts its own cells only.
+Overflow is the global router's count of overflowed edges, taken after the
+last global route of the run. The top's cell area counts its own cells only.
 
 2. RTL freeze
 =============
