@@ -59,6 +59,8 @@
       "+test=ring",
       "+test=enable",
       "+test=resets",
+      "+test=sweep +access=write",
+      "+test=sweep +access=read",
       "+test=overflow",
       "+test=random",
       "+test=cases"

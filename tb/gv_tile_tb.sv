@@ -97,7 +97,7 @@ module gv_tile_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0t ns: %s", $time, message);
+    $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
   task automatic finish_run();
@@ -159,6 +159,9 @@ module gv_tile_tb;
   logic        ready_hold_low   = 1'b0;
   logic        checking         = 1'b0;
   int          evt_ignore       = 0;
+  int          unchecked_records = 0;
+  logic [63:0] unchecked_record = '0;
+  real         unchecked_ns     = 0.0;
   longint      clk_cycles       = 0;
   int          reset_age        = 0;
   int          release_age      = 1000;
@@ -176,6 +179,156 @@ module gv_tile_tb;
   int          case_taken   = 0;
   logic        case_any_tile = 1'b0;
   logic [2:0]  case_tile    = 3'd5;
+
+  // ===========================================================================
+  // Full load
+  // ===========================================================================
+  // One tile's share of the top's full load, as the top's testbench drives
+  // tile TILE_ID. Bus slots 0 to 7 each follow a Gray counter that steps once
+  // a sample, and a step of two on one of them in every eighth sample raises
+  // the only record. Handshake slots 8 and 9 run four-phase cycles and pulse
+  // slots 10 and 11 toggle every six samples, with one noise bit beside each.
+
+  localparam int LOAD_PERIOD = 8;
+  localparam int LOAD_TILE   = int'(TILE_ID);
+  localparam int LOAD_PHASE  = (LOAD_PERIOD - LOAD_TILE % LOAD_PERIOD) % LOAD_PERIOD;
+
+  logic        load_running = 1'b0;
+  longint      load_index   = 0;
+  logic [95:0] load_last    = '0;
+  logic [7:0]  gray_count [8];
+
+  function automatic logic [95:0] load_vector();
+    logic [95:0] vector;
+    logic [31:0] draw;
+    logic        fire;
+    int          fire_slot;
+    int          noise;
+
+    vector = load_last;
+    fire = load_index >= 4 && ((load_index + LOAD_PHASE) % LOAD_PERIOD) == 0;
+    fire_slot = random_below(8);
+    for (int s = 0; s < 8; s++) begin
+      gray_count[s] += (fire && s == fire_slot) ? 8'd2 : 8'd1;
+      vector[8*s +: 8] = gray_count[s] ^ (gray_count[s] >> 1);
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      case (int'((load_index + 3 * h + LOAD_TILE) % 10))
+        0: begin
+          draw = random32();
+          vector[66 + 8*h +: 6] = draw[5:0];
+        end
+        2: vector[64 + 8*h] = 1'b1;
+        4: vector[65 + 8*h] = 1'b1;
+        6: vector[64 + 8*h] = 1'b0;
+        8: vector[65 + 8*h] = 1'b0;
+        default: ;
+      endcase
+      if ((load_index + 2 * h + LOAD_TILE) % 6 == 0)
+        vector[80 + 8*h] = ~vector[80 + 8*h];
+      noise = 81 + 8 * h + random_below(7);
+      vector[noise] = ~vector[noise];
+    end
+
+    load_index++;
+    load_last = vector;
+    return vector;
+  endfunction
+
+  function automatic void start_load();
+    load_index = 0;
+    load_last = '0;
+    for (int s = 0; s < 8; s++)
+      gray_count[s] = '0;
+    load_running = 1'b1;
+  endfunction
+
+  // Port statistics over a window
+  logic        measuring          = 1'b0;
+  longint      measure_cycles     = 0;
+  longint      measure_transfers  = 0;
+  longint      measure_changed    = 0;
+  longint      measure_unknown    = 0;
+  longint      measure_evt_valid  = 0;
+  longint      measure_evt_ready  = 0;
+  longint      measure_taken      = 0;
+  longint      bit_toggles [96];
+  logic [95:0] measure_last       = '0;
+  logic        measure_primed     = 1'b0;
+
+  function automatic void start_measure();
+    measure_cycles = 0;
+    measure_transfers = 0;
+    measure_changed = 0;
+    measure_unknown = 0;
+    measure_evt_valid = 0;
+    measure_evt_ready = 0;
+    measure_taken = 0;
+    foreach (bit_toggles[i])
+      bit_toggles[i] = 0;
+    measure_primed = 1'b0;
+    measuring = 1'b1;
+  endfunction
+
+  function automatic void measure_cycle(logic transfer, logic [95:0] data, logic ready);
+    logic [95:0] changed;
+    logic [95:0] injected;
+    measure_cycles++;
+    if (evt_valid === 1'b1)
+      measure_evt_valid++;
+    if (ready)
+      measure_evt_ready++;
+    if (ready && evt_valid === 1'b1)
+      measure_taken++;
+    if (!transfer)
+      return;
+    measure_transfers++;
+    if (measure_primed) begin
+      changed = data ^ measure_last;
+      for (int i = 0; i < 96; i++) begin
+        injected[i] = (model.probability[i] != 8'h00);
+        if (changed[i])
+          bit_toggles[i]++;
+      end
+      measure_changed += $countones(changed);
+      measure_unknown += $countones(changed & injected);
+    end
+    measure_last = data;
+    measure_primed = 1'b1;
+  endfunction
+
+  function automatic real bit_rate(int first, int last, int step);
+    longint total;
+    int     count;
+    total = 0;
+    count = 0;
+    for (int i = first; i <= last; i += step) begin
+      total += bit_toggles[i];
+      count++;
+    end
+    return real'(total) / real'(count) / real'(measure_transfers > 1 ? measure_transfers - 1 : 1);
+  endfunction
+
+  function automatic void report_measure(string label);
+    real samples;
+    samples = real'(measure_transfers > 1 ? measure_transfers - 1 : 1);
+    $display("%s: %0d cycles, smp_valid %0.1f%%, %0.2f bits of smp_data change per sample, %0.2f in transition, evt_valid %0.1f%%, evt_ready %0.1f%%, %0.3f records per cycle",
+             label, measure_cycles, 100.0 * real'(measure_transfers) / real'(measure_cycles),
+             real'(measure_changed) / samples, real'(measure_unknown) / samples,
+             100.0 * real'(measure_evt_valid) / real'(measure_cycles),
+             100.0 * real'(measure_evt_ready) / real'(measure_cycles),
+             real'(measure_taken) / real'(measure_cycles));
+    $display("%s: toggles per sample, Gray bit k of slots 0 to 7: %0.4f %0.4f %0.4f %0.4f %0.4f %0.4f %0.4f %0.4f",
+             label, bit_rate(0, 63, 8), bit_rate(1, 63, 8), bit_rate(2, 63, 8), bit_rate(3, 63, 8),
+             bit_rate(4, 63, 8), bit_rate(5, 63, 8), bit_rate(6, 63, 8), bit_rate(7, 63, 8));
+    $display("%s: toggles per sample, request %0.4f, acknowledge %0.4f, handshake data %0.4f, pulse %0.4f, noise %0.4f",
+             label, (bit_rate(64, 64, 1) + bit_rate(72, 72, 1)) / 2.0,
+             (bit_rate(65, 65, 1) + bit_rate(73, 73, 1)) / 2.0,
+             (bit_rate(66, 71, 1) + bit_rate(74, 79, 1)) / 2.0,
+             (bit_rate(80, 80, 1) + bit_rate(88, 88, 1)) / 2.0,
+             (bit_rate(81, 87, 1) + bit_rate(89, 95, 1)) / 2.0);
+  endfunction
 
   always @(negedge clk) begin
     vector_t     next;
@@ -225,6 +378,8 @@ module gv_tile_tb;
     // Next inputs
     if (stimulus.size() > 0)
       next = stimulus[0];
+    else if (load_running)
+      next = '{valid: 1'b1, data: load_vector()};
     else
       next = '{valid: 1'b0, data: idle_data};
     case (ready_mode)
@@ -240,6 +395,13 @@ module gv_tile_tb;
     smp_data = next.data;
     evt_ready = ready;
 
+    // Records that leave while the output is not compared
+    if (evt_ignore > 0 && rst_n && ready && evt_valid === 1'b1) begin
+      unchecked_records++;
+      unchecked_record = evt_data;
+      unchecked_ns = $realtime;
+    end
+
     transfer = next.valid && rst_n && (smp_ready === 1'b1);
     if (stimulus.size() > 0 && (!next.valid || transfer))
       void'(stimulus.pop_front());
@@ -247,6 +409,8 @@ module gv_tile_tb;
       transfers++;
     if (evt_valid === 1'b1)
       evt_valid_cycles++;
+    if (measuring)
+      measure_cycle(transfer, next.data, ready);
 
     // Records taken at the next edge
     taken = rst_n && ready && model.out_valid && checking && evt_ignore == 0;
@@ -539,54 +703,77 @@ module gv_tile_tb;
   // Test: workload
   // ===========================================================================
 
+  // Every slot armed and every bit injected, with slot s on bits 8s to 8s+7,
+  // one bit in eight delaying always, as the top's testbench configures tiles
+  task automatic configure_load();
+    logic [31:0] word;
+    for (int k = 0; k < GENERATORS; k++) begin
+      for (int j = 0; j < 4; j++)
+        word[8*j +: 8] = (random_below(8) == 0) ? 8'hFF : 8'(1 + random_below(254));
+      reg_write(9'(ADDRESS_PROB + k), word, 1'b0);
+    end
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(s, (s < 8) ? PROTOCOL_BUS : (s < 10) ? PROTOCOL_HANDSHAKE : PROTOCOL_PULSE, 1'b1,
+               (s == 8 || s == 9) ? 8'hFC : 8'hFF, (s < 10) ? 8'd0 : 8'd4,
+               8 * s, 8 * s + 1, 8 * s + 2, 8 * s + 3, 8 * s + 4, 8 * s + 5, 8 * s + 6,
+               (s == SLOTS - 1) ? 127 : 8 * s + 7);
+  endtask
+
   task automatic run_workload();
+    longint      window;
     longint      first_cycle;
     longint      first_transfers;
     longint      first_valid_cycles;
     real         window_start;
     real         samples_per_cycle;
     real         records_per_cycle;
-    logic [31:0] word;
+
+    // The window stays below 65,535 samples, so no capture counter saturates
+    window = 20000;
+    void'($value$plusargs("load_cycles=%d", window));
 
     power_up();
-
-    // Injection on every bit, with a few bits that always delay
-    for (int k = 0; k < GENERATORS; k++) begin
-      word = random32() | 32'h0101_0101;
-      if (k % 6 == 0)
-        word[7:0] = 8'hFF;
-      reg_write(9'(ADDRESS_PROB + k), word, 1'b0);
-    end
-
-    // Every slot armed, mostly bus
-    for (int s = 0; s < SLOTS; s++)
-      set_slot(s, (s % 6 == 4) ? PROTOCOL_HANDSHAKE : (s % 6 == 5) ? PROTOCOL_PULSE :
-               (s == 3) ? 2'd3 : PROTOCOL_BUS, 1'b1, 8'hFF, 8'd3, (8 * s) % 96, (8 * s + 1) % 96,
-               (8 * s + 2) % 96, (8 * s + 3) % 96, (8 * s + 4) % 96, (8 * s + 5) % 96,
-               (8 * s + 6) % 96, (8 * s + 7) % 96);
+    configure_load();
     enable_tile(1'b1);
 
-    // One vector in every cycle
-    push_traffic(3000, 100, 1);
+    start_load();
     clk_cycles_wait(200);
     first_cycle = clk_cycles;
     window_start = $realtime;
     first_transfers = transfers;
     first_valid_cycles = evt_valid_cycles;
-    clk_cycles_wait(2500);
+    start_measure();
+    clk_cycles_wait(int'(window));
+    measuring = 1'b0;
     samples_per_cycle = real'(transfers - first_transfers) / real'(clk_cycles - first_cycle);
     records_per_cycle = real'(evt_valid_cycles - first_valid_cycles) / real'(clk_cycles - first_cycle);
     $display("FIGURE workload_start_ns %0.0f", window_start);
     $display("FIGURE workload_end_ns %0.0f", $realtime);
     $display("FIGURE tile_samples_per_cycle %0.3f", samples_per_cycle);
     $display("FIGURE tile_records_per_cycle %0.3f", records_per_cycle);
+    report_measure("workload");
     if (samples_per_cycle < 1.0)
       fail($sformatf("intake of %0.3f vectors per cycle under full load", samples_per_cycle));
+    if (model.slot_drop_events != 0 || model.fifo_drop_events != 0)
+      fail("model: records dropped under the full load");
 
+    // Registers read under load, so that the tile stays at full load to the end
+    reg_check(ADDRESS_CTRL);
+    reg_check(ADDRESS_FIFO_DROPS);
+    reg_check(9'(ADDRESS_PROB + 5));
+    reg_check(9'(ADDRESS_SELECT + 2 * SLOTS - 1));
+    reg_check(9'(ADDRESS_SLOT + 4 * 9));
+    reg_check_rising(ADDRESS_SAMPLES);
+    seed_check_running(0);
+    seed_check_running(GENERATORS - 1);
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_check_rising(9'(ADDRESS_SLOT + 4 * s + 1));
+      reg_check_rising(9'(ADDRESS_SLOT + 4 * s + 2));
+      reg_check(9'(ADDRESS_SLOT + 4 * s + 3));
+    end
+
+    load_running = 1'b0;
     drain();
-    check_all_counters();
-    reg_check(9'(ADDRESS_SEED + 0));
-    reg_check(9'(ADDRESS_SEED + GENERATORS - 1));
   endtask
 
   // ===========================================================================
@@ -875,7 +1062,70 @@ module gv_tile_tb;
       reg_check(9'(ADDRESS_SLOT + 4 * s));
 
     sweep_draws();
+    sweep_probability_bits();
     sweep_slots();
+  endtask
+
+  // Each draw is set through SEED so that one bit of each probability decides
+  // it. With bit k of p set and r = p without bit k, the bit delays only
+  // because of bit k. With bit k clear and r = p, it would delay only if bit k
+  // were set. Bit k moves across the eight positions from bit to bit, and the
+  // last two passes hold p = 255 with r = 255, and p = 255 less one bit with
+  // r = p. Every bit toggles, so every slot raises a record showing its
+  // resolved values.
+  task automatic sweep_probability_bits();
+    logic [95:0] v;
+    logic [31:0] probability_word;
+    logic [31:0] seed_word;
+    logic [7:0]  p;
+    logic [7:0]  r;
+    int          k;
+
+    drain();
+    set_spread_slots(PROTOCOL_BUS, 8'hFF);
+    v = random96();
+    present(v);
+    for (int pass = 0; pass < 18; pass++) begin
+      drain();
+      for (int g = 0; g < GENERATORS; g++) begin
+        do begin
+          for (int j = 0; j < 4; j++) begin
+            k = (4 * g + j + pass) % 8;
+            p = 8'(random32());
+            if (pass < 8) begin
+              p[k] = 1'b1;
+              if (p == 8'hFF)
+                p[(k + 1) % 8] = 1'b0;
+              r = p;
+              r[k] = 1'b0;
+            end else if (pass < 16) begin
+              p[k] = 1'b0;
+              if (p == 8'h00)
+                p[(k + 1) % 8] = 1'b1;
+              r = p;
+            end else if (pass == 16) begin
+              p = 8'hFF;
+              r = 8'hFF;
+            end else begin
+              p = 8'hFF;
+              p[k] = 1'b0;
+              r = p;
+            end
+            probability_word[8*j +: 8] = p;
+            seed_word[8*j +: 8] = r;
+          end
+        end while (seed_word == 32'h0);
+        reg_write(9'(ADDRESS_PROB + g), probability_word, 1'b0);
+        reg_write(9'(ADDRESS_SEED + g), seed_word, 1'b0);
+      end
+      settle();
+      v = ~v;
+      present(v);
+      for (int s = 0; s < SLOTS; s++)
+        expect_record(s, 3'b001, $sformatf("probability bit pass %0d", pass));
+    end
+    drain();
+    check_all_counters();
   endtask
 
   // Random vectors, one in SLOTS cycles, each bit toggling with probability
@@ -1023,6 +1273,23 @@ module gv_tile_tb;
     ready_mode = READY_ALWAYS;
     check_all_counters();
     reg_check(9'(ADDRESS_SEED + GENERATORS - 1));
+
+    // Random data in every cycle with smp_valid low is never taken. Counters
+    // and generators stand still, and a repeat of the last accepted vector
+    // finds every bit unchanged, so no slot raises a record.
+    for (int round = 0; round < 4; round++) begin
+      push_idle(1 + 60 * round);
+      wait_stimulus();
+      clk_cycles_wait(10);
+      reg_check(ADDRESS_SAMPLES);
+      reg_check(9'(ADDRESS_SEED + 6 * round));
+      present(traffic_last);
+      for (int s = 0; s < SLOTS; s++)
+        expect_record(s, 3'b000, "the last accepted vector again after idle data");
+      push_traffic(3, 100, 1);
+    end
+    drain();
+    check_all_counters();
   endtask
 
   // ===========================================================================
@@ -1487,6 +1754,28 @@ module gv_tile_tb;
     model.write(9'(ADDRESS_PROB + 5), 32'h7777_1111);
     reg_check(9'(ADDRESS_PROB + 5));
 
+    // A word already valid in the first cycle after ring_rst_n ends follows no
+    // idle cycle, so the node takes it for no header and passes the packet on
+    // untouched. The release lands 1 ns after a falling edge, the node's
+    // synchronizer lets it go at the third rising edge, and a host that waits
+    // two falling edges drives the word just before it.
+    for (int k = 0; k < 2; k++) begin
+      old_value = model.read(9'(ADDRESS_PROB + 9));
+      ring_rst_n = 1'b0;
+      #40;
+      @(negedge ring_clk);
+      #1;
+      host.release_wait = 2;
+      ring_rst_n = 1'b1;
+      host.send(host.header_of(TILE_NODE, k == 0, 9'(ADDRESS_PROB + 9)), 32'hA5A5_5A5A, 1, 1'b1,
+                packet);
+      host.await(packet);
+      host.release_wait = 9;
+      reg_check(9'(ADDRESS_PROB + 9));
+      if (model.read(9'(ADDRESS_PROB + 9)) !== old_value)
+        fail("model changed by a packet in the first cycle after ring_rst_n");
+    end
+
     // -- Resets at several phases of a read ----------------------------------
     // The first pass starts the read; the reset lands before, during or after
     // the answer crosses back. The read afterwards returns the current value.
@@ -1560,6 +1849,185 @@ module gv_tile_tb;
   endtask
 
   // ===========================================================================
+  // Test: sweep
+  // ===========================================================================
+  // A reset of minimum length starts in every clk cycle of one ring access,
+  // which also places it on both sides of every ring_clk edge, from 1 ns
+  // before the rising edge ahead of the one that takes the header until the
+  // node is idle again. After each reset the next access is sent at once and
+  // a vector waits for smp_ready. The access in flight is judged by the
+  // specification's rules: rst_n abandons it, ring_rst_n lets an access that
+  // reached the core finish once, and either discards a held read.
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_RING = 1;
+  localparam int RESET_BOTH = 2;
+
+  localparam real SWEEP_WRITE_NS = 100.0;
+  localparam real SWEEP_READ_NS  = 140.0;
+
+  logic        sweep_complete = 1'b0;
+  logic        sweep_done     = 1'b0;
+  logic        sweep_pass_done [2];
+  logic [31:0] sweep_pass_data [2];
+  real         sweep_pass_ns   [2];
+  real         sweep_pass_sent = 0.0;
+
+  function automatic string reset_name(int kind);
+    return (kind == RESET_CORE) ? "rst_n" : (kind == RESET_RING) ? "ring_rst_n" : "both resets";
+  endfunction
+
+  task automatic sweep_reset(int kind);
+    if (kind != RESET_RING)
+      rst_n = 1'b0;
+    if (kind != RESET_CORE)
+      ring_rst_n = 1'b0;
+    #40;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A write of FIFO_DROPS shows each time that it is made as one overflow
+  // record, so the records that leave count the writes made.
+  task automatic sweep_write(int kind, real offset_ns, int point);
+    logic [31:0] value;
+    real         asserted;
+
+    value = 32'h0000_8000 | 32'(point);
+    evt_ignore = 1000000;
+    unchecked_records = 0;
+    sweep_done = 1'b0;
+    sweep_complete = 1'b0;
+    @(negedge ring_clk);
+    #0.5;
+    fork
+      begin
+        host.write_once(TILE_NODE, ADDRESS_FIFO_DROPS, value, sweep_done);
+        sweep_complete = 1'b1;
+      end
+    join_none
+    #(0.5 * ring_period - 1.5 + offset_ns);
+    asserted = $realtime;
+    sweep_reset(kind);
+    push_vector(1'b1, random96());
+    host.write(TILE_NODE, ADDRESS_CTRL, 32'h1);
+    model.write(ADDRESS_CTRL, 32'h1);
+    wait (sweep_complete);
+    settle();
+    evt_ignore = 0;
+
+    if (unchecked_records > 1)
+      fail($sformatf("%s at %0.2f ns of a write: the write was made %0d times", reset_name(kind),
+                     offset_ns, unchecked_records));
+    if (unchecked_records == 1 && unchecked_record !== {TILE_ID, 1'b1, 44'h0, value[15:0]})
+      fail($sformatf("%s at %0.2f ns of a write: record %h", reset_name(kind), offset_ns,
+                     unchecked_record));
+    if (kind == RESET_RING && sweep_done && unchecked_records != 1)
+      fail($sformatf("ring_rst_n at %0.2f ns of a write answered done: the write was not made",
+                     offset_ns));
+    if (kind != RESET_RING && unchecked_records == 1 && unchecked_ns > asserted)
+      fail($sformatf("%s at %0.2f ns of a write: the write was made after the reset",
+                     reset_name(kind), offset_ns));
+    reg_check(ADDRESS_FIFO_DROPS);
+    present(random96());
+    reg_check(ADDRESS_SAMPLES);
+  endtask
+
+  // The read is of SAMPLES in two passes, the retry 4 ring_clk cycles after
+  // the first returns, as the ring host makes it, and the access after the
+  // reset is a first pass of the same read. A vector taken at the release
+  // moves SAMPLES after a ring_rst_n alone, and rst_n clears it, so a word
+  // held across either reset would return the old count.
+  task automatic sweep_read(int kind, real offset_ns);
+    logic [31:0] counted;
+    logic [31:0] expected;
+    real         asserted;
+    real         released;
+    logic        first_done;
+    logic [31:0] first_data;
+
+    counted = model.samples;
+    sweep_complete = 1'b0;
+    @(negedge ring_clk);
+    #0.5;
+    fork
+      begin
+        for (int k = 0; k < 2; k++) begin
+          if (k > 0) begin
+            ring_cycles_wait(4);
+            sweep_pass_sent = $realtime;
+          end
+          host.read_once(TILE_NODE, ADDRESS_SAMPLES, sweep_pass_done[k], sweep_pass_data[k]);
+          sweep_pass_ns[k] = $realtime;
+        end
+        sweep_complete = 1'b1;
+      end
+    join_none
+    #(0.5 * ring_period - 1.5 + offset_ns);
+    asserted = $realtime;
+    sweep_reset(kind);
+    released = $realtime;
+    push_vector(1'b1, random96());
+    host.read_once(TILE_NODE, ADDRESS_SAMPLES, first_done, first_data);
+    host.write(TILE_NODE, ADDRESS_CTRL, 32'h1);
+    model.write(ADDRESS_CTRL, 32'h1);
+    wait (sweep_complete);
+
+    expected = model.samples;
+    if (first_done && first_data !== expected)
+      fail($sformatf("%s at %0.2f ns of a read: the first read after it returned %h, expected %h",
+                     reset_name(kind), offset_ns, first_data, expected));
+    if (sweep_pass_done[0])
+      fail($sformatf("%s at %0.2f ns of a read: the first pass answered done", reset_name(kind),
+                     offset_ns));
+    if (sweep_pass_ns[1] < asserted && !sweep_pass_done[1])
+      fail($sformatf("%s at %0.2f ns of a read: the retry before the reset answered busy",
+                     reset_name(kind), offset_ns));
+    if (sweep_pass_done[1] && sweep_pass_data[1] !== counted && sweep_pass_data[1] !== expected)
+      fail($sformatf("%s at %0.2f ns of a read: the retry returned %h, neither %h nor %h",
+                     reset_name(kind), offset_ns, sweep_pass_data[1], counted, expected));
+    if (sweep_pass_done[1] && sweep_pass_ns[1] < asserted && sweep_pass_data[1] !== counted)
+      fail($sformatf("%s at %0.2f ns of a read: the retry before the reset returned %h, expected %h",
+                     reset_name(kind), offset_ns, sweep_pass_data[1], counted));
+    if (sweep_pass_done[1] && sweep_pass_sent > released && sweep_pass_data[1] !== expected)
+      fail($sformatf("%s at %0.2f ns of a read: the retry after the reset returned %h, expected %h",
+                     reset_name(kind), offset_ns, sweep_pass_data[1], expected));
+    reg_check(ADDRESS_SAMPLES);
+    present(random96());
+    reg_check(ADDRESS_SAMPLES);
+  endtask
+
+  task automatic run_sweep();
+    string access;
+    int    points;
+    int    point;
+
+    access = "write";
+    void'($value$plusargs("access=%s", access));
+    if (access != "write" && access != "read") begin
+      fail($sformatf("unknown access '%s'", access));
+      return;
+    end
+
+    power_up();
+    set_spread_slots(PROTOCOL_BUS, 8'hFF);
+    enable_tile(1'b1);
+    points = int'(((access == "write") ? SWEEP_WRITE_NS : SWEEP_READ_NS) / clk_period) + 1;
+    point = 0;
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int k = 0; k < points; k++) begin
+        if (access == "write")
+          sweep_write(kind, k * clk_period, point);
+        else
+          sweep_read(kind, k * clk_period);
+        point++;
+      end
+      check_all_counters();
+    end
+    $display("sweep: %0d resets in %s accesses", point, access);
+  endtask
+
+  // ===========================================================================
   // Test: overflow
   // ===========================================================================
 
@@ -1571,6 +2039,20 @@ module gv_tile_tb;
       for (int k = 1; k < 4; k++)
         reg_write(9'(ADDRESS_SLOT + 4 * s + k), 32'h0000_FFF0 | 32'(s), 1'b0);
     enable_tile(1'b1);
+
+    // Every slot flags and the receiver is always ready: a record every cycle
+    push_traffic(700, 100, 1);
+    clk_cycles_wait(200);
+    start_measure();
+    clk_cycles_wait(400);
+    measuring = 1'b0;
+    $display("FIGURE tile_peak_records_per_cycle %0.3f",
+             real'(measure_taken) / real'(measure_cycles));
+    if (measure_taken != measure_cycles)
+      fail($sformatf("%0d records in %0d cycles with every slot flagging", measure_taken,
+                     measure_cycles));
+    drain();
+    check_all_counters();
 
     // Sustained overload: every slot flags, the receiver takes one in three
     ready_mode = READY_PERIODIC;
@@ -1870,11 +2352,15 @@ module gv_tile_tb;
     case (test_name)
       "workload": begin
         ring_period = 10.0;
-        watchdog_ns = 40000.0;
+        watchdog_ns = 400000.0;
       end
       "resets": begin
         ring_period = 10.0;
         watchdog_ns = 200000.0;
+      end
+      "sweep": begin
+        ring_period = 10.0;
+        watchdog_ns = 1000000.0;
       end
       "cases":    watchdog_ns = 400000.0;
       default:    watchdog_ns = 100000.0;
@@ -1895,6 +2381,7 @@ module gv_tile_tb;
       "ring":     run_ring();
       "enable":   run_enable();
       "resets":   run_resets();
+      "sweep":    run_sweep();
       "overflow": run_overflow();
       "random":   run_random();
       "cases":    run_cases();
