@@ -235,7 +235,13 @@ that reached the core before a ring reset is made exactly once, and after the
 reset the node starts no new access until the acknowledge of the old one has
 fallen. After a ring reset each node ignores words until it has seen a
 header, and the host must send nothing for 8 ``ring_clk`` cycles after the
-release.
+release. A node counts the cycle before its first active edge after the
+reset as a cycle with a valid word, so a word that is already valid at that
+edge is not a header.
+
+A host keeps one access open at a time. Read retries and writes from one
+host must not interleave, because each write discards the held read data
+that the retry of the read needs, so the read would never complete.
 
 3.5 Order
 ---------

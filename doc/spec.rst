@@ -485,6 +485,30 @@ Static drop, top and tile together          1.25 x full load, each SRAM at   3% 
                                             deselected, fed at the bumps
 ==========================================  ===============================  ==========
 
+Full load for one tile is every slot armed, injection on all 96 bits, and
+the samples and records that the top-level testbench's workload gives each
+tile. The tile's own testbench drives the same load, so that the tile's power
+and drop are taken at its share of the full load. The statistics of both are
+listed in the following table. The tile's column is printed by its workload
+run, the top's column is computed from the top-level testbench's load
+generator for one tile over 2,000 samples.
+
+===================================  =====================  =====================
+Statistic per tile                   Tile testbench         Top-level testbench
+===================================  =====================  =====================
+``smp_valid`` duty                   100%                   100%
+Slots armed, bits with p above 0     12, 96                 12, 96
+Bits changed per sample              11.86                  11.88
+Toggles per sample, Gray bits 0-7    .508 .254 .127 .063    .508 .254 .127 .063
+                                     .032 .016 .008 .008    .032 .016 .008 .008
+Request and acknowledge bits         0.200, 0.200           0.200, 0.200
+Handshake data bits                  0.050                  0.051
+Pulse bits 80 and 88                 0.167                  0.167
+Noise bits 81-87 and 89-95           0.143                  0.143
+Records per cycle                    0.125                  0.125
+``evt_ready`` duty                   100%                   100%
+===================================  =====================  =====================
+
 The static drop at full-load power (1.0 x) is shared between the levels,
 because their drops add. It is at most 0.7% of the supply per rail inside the
 tile, at the tile's own full-load workload, and 1.7% at the top, where each
@@ -538,12 +562,12 @@ buffers in all). The routed ceiling adds that growth to the placement ceiling,
 and one more point for an ECO round as large as the tile's whole hold repair
 (1.2% of the core).
 
-==========================  ==========  ===================================
-Stage                       Limit       Reason
-==========================  ==========  ===================================
-Floorplan                   64% +/- 1   starting utilization, die cost
-Placed                      at most 70% placement ceiling
-Routed                      at most 75% 70% + 3.8 points of tree and repair
-                                        + 1.2 points of ECO room
-==========================  ==========  ===================================
+==========================  ============  ===================================
+Stage                       Limit         Reason
+==========================  ============  ===================================
+Floorplan                   64% +/- 1     starting utilization, die cost
+Placed                      at most 70%   placement ceiling
+Routed                      at most 75%   70% + 3.8 points of tree and repair
+                                          + 1.2 points of ECO room
+==========================  ============  ===================================
 
