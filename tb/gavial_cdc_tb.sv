@@ -300,7 +300,6 @@ module gavial_cdc_tb;
   longint      latency_max = 0;
   longint      latency_count = 0;
   bit          check_latency = 1'b0;
-  bit          bist_end_due = 1'b0;
 
   function automatic bit record_check_on();
     return started && rst_n && core_high_cycles >= 2;
@@ -359,11 +358,6 @@ module gavial_cdc_tb;
     end
 
     if (record_check_on() && valid_seen && ready_now) begin
-      if (bist_end_due) begin
-        top_model.bist_end(1'b0);
-        top_model.learn_active(1);
-        bist_end_due = 1'b0;
-      end
       port_total++;
       if (top_model.mode != CHECK_STRICT)
         top_model.transfer(data_seen);
@@ -1434,7 +1428,6 @@ module gavial_cdc_tb;
     logic [3:0]  captured;
     logic [4:0]  status;
     logic [31:0] data;
-    logic        done;
     longint      port_before;
     int          busy_before;
 
@@ -1624,30 +1617,8 @@ module gavial_cdc_tb;
     settle();
     read_log_words(int'(data[31]), 0, 2);
 
-    // A stuck bit in every SRAM fails exactly the SRAMs under test
-    fakeram_fault::enable = 1'b1;
-    mbist_control(4'b0000);
-    mbist_control(4'b0101);
-    mbist_wait(1, 1'b1, 2000, status);
-    mbist_wait(1, 1'b0, 20000, status);
-    if (status !== 5'b01001)
-      fail($sformatf("MBIST_STATUS %b with a fault in log bank 0 under test", status));
-    mbist_control(4'b0000);
-    mbist_control(4'b1111);
-    mbist_wait(1, 1'b1, 2000, status);
-    mbist_wait(1, 1'b0, 20000, status);
-    if (status !== 5'b11101)
-      fail($sformatf("MBIST_STATUS %b with a fault in every SRAM", status));
-    fakeram_fault::enable = 1'b0;
-    top_model.bist_end();
-
-    // A test started under full load, while a ring read of the bank being
-    // written keeps a record in the log's delay register: every record that
-    // reaches the log from then on is dropped and counted in LOG_LOST. Bank 0
-    // is held, so logging stays in bank 1. No SRAM is selected, because one
-    // record can pass the merge in the cycle in which the test ends, before
-    // MERGE_HOLD is set. With the tag table intact it is tagged correctly, and
-    // the test's end is taken to fall just ahead of it.
+    // BIST under full load on each SRAM in turn. Bank 0 is held, so logging
+    // stays in bank 1.
     mbist_control(4'b0000);
     u_ring.read(4'd0, ADDRESS_LOG_STATUS, data);
     top_model.learn_active(int'(data[31]));
@@ -1663,31 +1634,87 @@ module gavial_cdc_tb;
     batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
     ring_batch();
     wait_cycles(20);
-    set_mode(CHECK_LOOSE, 1'b1);
+
+    // The load pattern goes on from where it stopped, because a restart
+    // would break the four-phase cycles of the handshake slots.
     start_load(8, 1);
+    for (int sram = 0; sram < 3; sram++)
+      bist_under_load(sram);
+  endtask
+
+  // One test of one SRAM under full load, with a stuck bit planted in it, so
+  // that its fail bit alone is set. Bank 1 is full and wrapping when the
+  // test starts, and a ring read of it keeps a record in the log's delay
+  // register. The records in the pipeline at the start are dropped and
+  // counted in LOG_LOST. Those that wait at the links when the test ends
+  // must stay there until the tags are reloaded and MERGE_HOLD is cleared,
+  // and then carry the new tags.
+  task automatic bist_under_load(int sram);
+    logic [63:0] out;
+    logic [4:0]  status;
+    logic [4:0]  expected;
+    logic [3:0]  control;
+    logic [31:0] data;
+    logic        done;
+    longint      port_start;
+    longint      port_held;
+    string       name;
+
+    name = (sram == 0) ? "the tag SRAM" : $sformatf("log bank %0d", sram - 1);
+    control = {3'(1 << sram), 1'b1};
+    expected = 5'b00001 | (5'b00100 << sram);
+
+    set_mode(CHECK_LOOSE, 1'b1);
+    port_start = port_total;
     for (int t = 0; t < 8; t++)
       stim_kind[t] = STIM_LOAD;
     wait_cycles(300);
     tap_instruction(TAP_MBIST_CTRL);
     ring_pass(11, 1'b0, {8'd200, 1'b0}, 32'h0, done, data);
-    u_jtag.shift_dr(4, 64'h1, out);
+    u_jtag.shift_dr(4, {60'b0, control}, out);
     mbist_wait(1, 1'b1, 2000, status);
+    port_held = port_total;
+    if (port_held - port_start < 400)
+      fail($sformatf("only %0d records under load before the test of %s", port_held - port_start,
+                     name));
+
+    // The stuck bit is planted only while the test runs
     stop_stimulus();
-    wait_cycles(100);
-    bist_end_due = 1'b1;
+    fakeram_fault::enable = 1'b1;
     mbist_wait(1, 1'b0, 20000, status);
-    wait_cycles(20);
-    if (bist_end_due) begin
-      top_model.bist_end(1'b0);
-      top_model.learn_active(1);
-      bist_end_due = 1'b0;
-    end
-    log_state();
-    batch_write(0, ADDRESS_LOG_CTRL, 32'h0);
-    batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    fakeram_fault::enable = 1'b0;
+    if (status !== expected)
+      fail($sformatf("MBIST_STATUS %b after the test of %s, %b expected", status, name, expected));
+    top_model.bist_end(sram == 0);
+
+    // Both banks emptied and counted, merge held
+    wait_cycles(300);
+    u_ring.read(4'd0, ADDRESS_LOG_STATUS, data);
+    if (data[8:0] != 9'd0 || data[24:16] != 9'd0)
+      fail($sformatf("LOG_STATUS %h after the test of %s: records logged after both banks were emptied",
+                     data, name));
+    top_model.learn_active(int'(data[31]));
+    ring_check(0, ADDRESS_LOG_LOST);
+    ring_check(0, ADDRESS_MERGE_HOLD);
+
+    // New crossing identifiers for every entry in use after the tag SRAM's
+    // test, and for one tile after a log bank's
+    for (int t = 0; t < 8; t++)
+      if (sram == 0 || t == 3 * sram - 2)
+        for (int s = 0; s < 8; s++)
+          tag_entry(t, s, 0, 1'b1, 1'b1);
     ring_batch();
+    if (port_total != port_held)
+      fail($sformatf("%0d records left after the test of %s started, before MERGE_HOLD was cleared",
+                     port_total - port_held, name));
+    ring_write(0, ADDRESS_MERGE_HOLD, 32'h0);
     settle();
+    if (port_total - port_held < 64)
+      fail($sformatf("only %0d records left the links and tiles after the test of %s",
+                     port_total - port_held, name));
     log_state();
+    read_log_words(top_model.active, 0, 2);
+    mbist_control(4'b0000);
   endtask
 
   // ===========================================================================
@@ -1820,6 +1847,153 @@ module gavial_cdc_tb;
     ring_check(3, TILE_CTRL);
     ring_check(0, ADDRESS_MERGE_HOLD);
     ring_check(0, ADDRESS_ID);
+
+    crossing_sweep();
+  endtask
+
+  // -- Resets across the BIST crossings ------------------------------------------
+
+  localparam realtime    RESET_LENGTH  = 40ns;
+  localparam real        TCK_PERIOD_NS = 10.0;
+  localparam logic [8:0] SWEEP_ENTRY   = {8'h5A, 1'b1};
+
+  // MBIST_CTRL is written at the falling edge of jtag_tck in Update-DR. The
+  // clk side starts the test at the third clk edge after it, and the running
+  // bit has passed both synchronizer flops on jtag_tck 1.5 periods after it.
+  // The reset is placed 1 ps after the update (cycle 0) or after the clk
+  // edge that opens the cycle, so that no reset edge meets an edge of any
+  // clock.
+  task automatic crossing_sweep();
+    int cycles;
+    cycles = int'($ceil(1.5 * TCK_PERIOD_NS / clk_period)) + 1;
+
+    // jtag_trst_n alone. A test that was started and stopped holds the
+    // merge, so tile 0's record after each reset shows whether the start
+    // was seen. No SRAM is selected, so the tag table stays intact and the
+    // merge is released without reloading it. The record is not logged,
+    // because the active bank is not known after a test.
+    configure_small(0, 1);
+    tag_entry(0, 0, 0, 1'b1, 1'b0);
+    ring_batch();
+    batch_write(1, TILE_CTRL, 32'h1);
+    batch_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+    ring_batch();
+    set_mode(CHECK_ORDER, 1'b0);
+    script_sample(0, tile_vector[0]);
+    wait_scripts();
+    tap_instruction(TAP_MBIST_CTRL);
+    for (int d = 0; d < cycles; d++)
+      crossing_reset(1'b0, 1'b1, d);
+    settle();
+
+    // rst_n alone and both together
+    for (int d = 0; d < cycles; d++) begin
+      crossing_reset(1'b1, 1'b0, d);
+      crossing_reset(1'b1, 1'b1, d);
+    end
+    ring_check(9, SWEEP_ENTRY);
+    ring_check(0, ADDRESS_MERGE_HOLD);
+  endtask
+
+  task automatic crossing_reset(bit core, bit test, int cycles);
+    logic [63:0] out;
+    string       name;
+
+    name = $sformatf("%s in cycle %0d of the start",
+                     (core && test) ? "rst_n and jtag_trst_n" : core ? "rst_n" : "jtag_trst_n", cycles);
+
+    // Start bit, no SRAM selected
+    u_jtag.shift_dr_to_update(4, 64'h1, out);
+    if (out[3:0] !== 4'b0000)
+      fail($sformatf("MBIST_CTRL read %b before %s, 0000 expected", out[3:0], name));
+    fork
+      u_jtag.idle(1);
+      begin
+        @(negedge jtag_tck);
+        repeat (cycles) @(posedge clk);
+        #1ps;
+        fork
+          if (core) core_reset(RESET_LENGTH);
+          if (test) u_jtag.assert_trst(RESET_LENGTH);
+        join
+      end
+    join
+
+    // First accesses after the release. The status is read after a core
+    // reset. After jtag_trst_n alone the record probe shows that the test
+    // stopped, and the first instruction is the next start's.
+    fork
+      begin
+        if (test)
+          u_jtag.leave_reset();
+        if (core) begin
+          tap_instruction(TAP_MBIST_STATUS);
+          u_jtag.shift_dr(2, 64'h0, out);
+          if (out[1:0] !== 2'b00)
+            fail($sformatf("MBIST_STATUS done and running %b after %s", out[1:0], name));
+        end
+        tap_instruction(TAP_MBIST_CTRL);
+        if (!test) begin
+          u_jtag.shift_dr(4, 64'h0, out);
+          if (out[3:0] !== 4'b0001)
+            fail($sformatf("MBIST_CTRL read %b after %s, 0001 expected", out[3:0], name));
+        end
+      end
+      if (core) first_ring_write(name);
+      if (core) ready_rise(name);
+      if (!core) start_probe(cycles);
+    join
+  endtask
+
+  // The node's synchronizer of rst_n passes the release at the second
+  // ring_clk edge, so the header is placed at the third.
+  task automatic first_ring_write(string name);
+    logic [31:0] value;
+    int          packet;
+    int          p;
+    value = 32'($urandom);
+    repeat (2) @(posedge ring_clk);
+    u_ring.send(u_ring.header_of(4'd9, 1'b1, SWEEP_ENTRY), value, 1, 1'b0, packet);
+    u_ring.await(packet);
+    p = packet % 256;
+    if (!u_ring.answer_done[p])
+      fail($sformatf("tag table write in the first ring cycle after %s refused", name));
+    else
+      apply_write(4'd9, SWEEP_ENTRY, value);
+  endtask
+
+  task automatic ready_rise(string name);
+    @(posedge clk);
+    #1ps;
+    if (smp_ready !== 8'h00)
+      fail($sformatf("smp_ready %b at the first clk edge after %s", smp_ready, name));
+    @(posedge clk);
+    #1ps;
+    if (smp_ready !== 8'hFF)
+      fail($sformatf("smp_ready %b after the second clk edge after %s", smp_ready, name));
+  endtask
+
+  // Two clk edges with the start bit high start the test for certain, and
+  // jtag_trst_n then stops it. With fewer the start may or may not be seen.
+  task automatic start_probe(int cycles);
+    longint port_before;
+    bit     started;
+    port_before = port_total;
+    script_fire(0, 0);
+    wait_scripts();
+    wait_cycles(2 * RECORD_LATENCY);
+    started = (port_total == port_before);
+    if (cycles >= 2 && !started)
+      fail($sformatf("jtag_trst_n in cycle %0d of the start: the record passed, so no test ran",
+                     cycles));
+    if (started) begin
+      top_model.bist_end(1'b0);
+      ring_write(0, ADDRESS_MERGE_HOLD, 32'h0);
+      wait_cycles(2 * RECORD_LATENCY);
+      if (port_total == port_before)
+        fail($sformatf("jtag_trst_n in cycle %0d of the start: the record stayed after the release",
+                       cycles));
+    end
   endtask
 
   // ===========================================================================

@@ -160,12 +160,27 @@ module gv_jtag_host (
   task automatic shift_dr(input int width, input logic [63:0] data_in,
                           output logic [63:0] data_out);
     logic unused;
+    shift_dr_to_update(width, data_in, data_out);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Stops in Update-DR: the register is written at the next falling edge,
+  // which the caller's next step begins with
+  task automatic shift_dr_to_update(input int width, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
+    logic unused;
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     shift_bits(width, data_in, data_out);
     step(1'b1, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
+  endtask
+
+  // The first rising edge after jtag_trst_n, with TMS low, leaves
+  // Test-Logic-Reset for Run-Test/Idle
+  task automatic leave_reset();
+    jtag_tms = 1'b0;
+    @(posedge jtag_tck);
   endtask
 
 endmodule
