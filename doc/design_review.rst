@@ -106,3 +106,19 @@ R6    A core reset during or after BIST releases the    high      MERGE_HOLD res
       merge with a destroyed tag table                            table before it releases the merge after every
                                                                   core reset
 ====  ================================================  ========  =====================================================  ==========================================
+
+5. Findings after RTL freeze
+============================
+
+Cases found by the testbenches after RTL freeze are listed in the following
+table. Each was seen to fail on the frozen RTL before its fix.
+
+====  ================================================  ========  =====================================================  ==========================================
+ID    Failing case                                      Severity  Fix                                                    Covered by
+====  ================================================  ========  =====================================================  ==========================================
+F1    A record waiting at a link when a BIST run ends   high      The merge is also held in the finish cycle, so no      top bench run bist (BIST under full load
+      passes the merge in the finish cycle, before                record passes before MERGE_HOLD is set                 on each SRAM in turn)
+      MERGE_HOLD is set, and is tagged with the March
+      test's leftovers or leaves before the host
+      releases the merge
+====  ================================================  ========  =====================================================  ==========================================

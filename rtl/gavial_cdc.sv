@@ -322,12 +322,14 @@ module gavial_cdc
   logic        issue;
   logic [63:0] issue_data;
 
+  // The finish cycle holds too: MERGE_HOLD is set only at its end, and the
+  // tag table may hold the March test's leftovers.
   gv_merge u_merge (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .link_valid (link_valid),
     .link_data  (link_data),
-    .hold       (merge_hold | bist_running | ring_tag_enable),
+    .hold       (merge_hold | bist_running | bist_finish | ring_tag_enable),
     .accept     (tagger_accept),
     .link_pop   (link_pop),
     .offer      (offer),
