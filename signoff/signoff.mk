@@ -128,10 +128,14 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed: $(PROJECT_CHECKS)"
 
+# The whole runs write their figures to runs/signoff.csv, which the record
+# check of the next run compares with.
+SIGNOFF_RUN_OPTIONS ?= --record
+
 signoff:
 	$(MAKE) top
 	@failed=""; \
-	$(SIGNOFF) run signoff/gv_tile.toml || failed="$$failed gv_tile"; \
-	$(SIGNOFF) run signoff/gavial_cdc.toml || failed="$$failed gavial_cdc"; \
+	$(SIGNOFF) run signoff/gv_tile.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile"; \
+	$(SIGNOFF) run signoff/gavial_cdc.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc"; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
