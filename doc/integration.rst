@@ -14,17 +14,22 @@ The block is delivered as the hardened top level ``gavial_cdc``, with the tile
 ``gv_tile`` inside it as a hardened macro. The views that ``make`` builds for
 each level are listed in the following table.
 
-=========  ==========================================  =====================================
-View       Tile                                        Top
-=========  ==========================================  =====================================
-GDS        ``build/gv_tile/final.gds``                 ``build/gavial_cdc/final.gds``
-LEF        ``build/gv_tile/gv_tile.lef``               ``build/gavial_cdc/gavial_cdc.lef``
-Liberty    one file per corner (SS, TT, FF)            one file per corner (SS, TT, FF)
-Netlist    ``build/gv_tile/final.v``                   ``build/gavial_cdc/final.v``
-SPEF       one file per corner                         one file per corner
-SDC        ``constraints/gv_tile_func.sdc``,           ``constraints/gavial_cdc_func.sdc``,
-           ``constraints/gv_tile_shift.sdc``           ``constraints/gavial_cdc_shift.sdc``
-=========  ==========================================  =====================================
+=========  ================================================  ========================================================
+View       Tile                                              Top
+=========  ================================================  ========================================================
+GDS        ``build/gv_tile/views/gv_tile.gds``               ``build/gavial_cdc/views/gavial_cdc.gds``
+LEF        ``build/gv_tile/views/gv_tile.lef``               ``build/gavial_cdc/views/gavial_cdc.lef``
+Liberty    ``build/gv_tile/views/gv_tile_SS.lib``,           ``build/gavial_cdc/views/gavial_cdc_SS.lib``,
+           ``gv_tile_TT.lib``, ``gv_tile_FF.lib``            ``gavial_cdc_TT.lib``, ``gavial_cdc_FF.lib``
+Netlist    ``build/gv_tile/views/gv_tile.v``                 ``build/gavial_cdc/views/gavial_cdc.v``
+SPEF       ``build/gv_tile/views/gv_tile_SS.spef``,          ``build/gavial_cdc/views/gavial_cdc_SS.spef``,
+           ``gv_tile_TT.spef``, ``gv_tile_FF.spef``,         ``gavial_cdc_TT.spef``, ``gavial_cdc_FF.spef``,
+           one extraction                                    one extraction
+SDC        ``build/gv_tile/views/gv_tile_func.sdc``,         ``build/gavial_cdc/views/gavial_cdc_func.sdc``,
+           ``gv_tile_shift.sdc``                             ``gavial_cdc_shift.sdc``
+Clocks     --                                                ``build/gavial_cdc/views/gavial_cdc_SS_reference.rpt``,
+                                                             ``_TT`` and ``_FF``: reference of each clock
+=========  ================================================  ========================================================
 
 The state of each view, and whether it is signed off, is given in the
 README.

@@ -196,3 +196,102 @@ $(TOP)/reports/check.rpt: $(TOP)/final.odb
 clean: clean-top
 clean-top:
 	rm -rf $(TOP)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+.PHONY: views top-views tile-handoff check-views
+
+VIEW_CORNERS     := SS TT FF
+TOP_VIEWS_DIR    := $(TOP)/views
+TILE_VIEWS_DIR   := $(TILE)/views
+TOP_VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/gavial_cdc_$(corner).lib)
+TOP_VIEW_REFS    := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/gavial_cdc_$(corner)_reference.rpt)
+TOP_HANDOFF      := $(TOP_VIEWS_DIR)/gavial_cdc.gds $(TOP_VIEWS_DIR)/gavial_cdc.lef $(TOP_VIEW_LIBS) \
+                    $(TOP_VIEW_REFS) $(TOP_VIEWS_DIR)/gavial_cdc.v \
+                    $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/gavial_cdc_$(corner).spef) \
+                    $(TOP_VIEWS_DIR)/gavial_cdc_func.sdc $(TOP_VIEWS_DIR)/gavial_cdc_shift.sdc
+TILE_HANDOFF     := $(TILE_VIEWS_DIR)/gv_tile.gds $(TILE_VIEWS_DIR)/gv_tile.lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS_DIR)/gv_tile_$(corner).lib) $(TILE_VIEWS_DIR)/gv_tile.v \
+                    $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS_DIR)/gv_tile_$(corner).spef) \
+                    $(TILE_VIEWS_DIR)/gv_tile_func.sdc $(TILE_VIEWS_DIR)/gv_tile_shift.sdc
+
+# Both levels are brought up to date first, as for the top, and the views
+# are made in a second pass.
+views:
+	@$(MAKE) --no-print-directory top
+	@$(MAKE) --no-print-directory tile-handoff top-views check-views
+
+top-views: $(TOP_HANDOFF)
+tile-handoff: $(TILE_HANDOFF)
+
+# Timing views and the clock reference, one corner a session, and the
+# abstract with the slow corner
+TOP_VIEW_INPUTS  = $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_LIB_TT) \
+                   $(TOP_TILE_LIB_FF) flow/top/views.tcl $(TOP_SCRIPTS)
+
+top_view = $(TOP_ENV) VIEW_CORNER=$(1) $(call run_pnr,flow/top/views.tcl,$(TOP)/views_$(1).log)
+
+$(TOP_VIEWS_DIR)/gavial_cdc_SS.lib $(TOP_VIEWS_DIR)/gavial_cdc_SS_reference.rpt $(TOP_VIEWS_DIR)/gavial_cdc.lef &: $(TOP_VIEW_INPUTS)
+	$(call top_view,SS)
+
+$(TOP_VIEWS_DIR)/gavial_cdc_TT.lib $(TOP_VIEWS_DIR)/gavial_cdc_TT_reference.rpt &: $(TOP_VIEW_INPUTS)
+	$(call top_view,TT)
+
+$(TOP_VIEWS_DIR)/gavial_cdc_FF.lib $(TOP_VIEWS_DIR)/gavial_cdc_FF_reference.rpt &: $(TOP_VIEW_INPUTS)
+	$(call top_view,FF)
+
+# Copies under the hand-off names
+copy_view = @mkdir -p $(@D) && cp $< $@ && echo "$(@F) from $<"
+
+$(TOP_VIEWS_DIR)/gavial_cdc.gds: $(TOP)/final.gds
+	$(copy_view)
+
+$(TOP_VIEWS_DIR)/gavial_cdc.v: $(TOP)/final.v
+	$(copy_view)
+
+# The kit has one set of extraction rules, with a single model and no
+# corners, so every corner takes the level's one extraction.
+$(TOP_VIEWS_DIR)/gavial_cdc_%.spef: $(TOP)/final.spef
+	$(copy_view)
+
+$(TOP_VIEWS_DIR)/%.sdc: constraints/%.sdc
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/gv_tile.gds: $(TILE)/final.gds
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/gv_tile.v: $(TILE)/final.v
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/gv_tile.lef: $(TILE)/gv_tile.lef
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/gv_tile_%.lib: $(TILE)/gv_tile_%.lib
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/gv_tile_%.spef: $(TILE)/route.spef
+	$(copy_view)
+
+$(TILE_VIEWS_DIR)/%.sdc: constraints/%.sdc
+	$(copy_view)
+
+# Pins, sides, layers, supplies and blockages of the abstract, and each
+# port's arcs at SS and FF against its budget. The limits' port driver is an
+# R cell, so its view is the kit's R buffer file of each corner.
+CHECK_VIEW_CORNERS ?= SS FF
+view_driver_lib    = $(strip $(foreach file,$(call top_kit,kit_libs R $(1)),$(if $(findstring _INVBUF_RVT_$(1)_,$(file)),$(file))))
+
+check-views: $(TOP_VIEWS_DIR)/check.rpt
+
+$(TOP_VIEWS_DIR)/check.rpt: scripts/check_views.py scripts/check_top_floorplan.py $(TOP_VIEWS_DIR)/gavial_cdc.lef \
+                            $(TOP_VIEW_LIBS) $(TOP_VIEW_REFS) design.json signoff/gavial_cdc.limits.toml \
+                            $(TOP_SETTINGS) $(TOP_SDC)
+	$(PYTHON) scripts/check_views.py --design design.json --limits signoff/gavial_cdc.limits.toml \
+	  --settings $(TOP_SETTINGS) --sdc $(TOP_SDC) --lef $(TOP_VIEWS_DIR)/gavial_cdc.lef \
+	  --lib $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(TOP_VIEWS_DIR)/gavial_cdc_$(corner).lib) \
+	  --reference $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(TOP_VIEWS_DIR)/gavial_cdc_$(corner)_reference.rpt) \
+	  --driver-lib $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(call view_driver_lib,$(corner))) \
+	  > $@ || { cat $@; false; }
+	@cat $@
