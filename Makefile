@@ -211,7 +211,15 @@ include tools/analysis.mk
 
 # The committed pictures in doc/images are the routed layouts, scaled down
 # and reduced to 256 colours by ImageMagick.
-.PHONY: doc-images
+.PHONY: doc-images doc-drop-maps
 doc-images: $(TILE)/final.png $(TOP)/final.png
 	convert $(TOP)/final.png -resize 800x -colors 256 doc/images/gavial_cdc_routed.png
 	convert $(TILE)/final.png -resize 500x -colors 256 doc/images/gv_tile_routed.png
+
+# Drop maps at full load: the tile's own from its sign-off run, and both
+# levels together at 1.25 x from the project's map (make check-ir-map first)
+doc-images: doc-drop-maps
+doc-drop-maps:
+	$(PYTHON) scripts/ir_map.py level-pictures --dir build/signoff/gv_tile/ir --def $(TILE)/final.def \
+	  --scale 4 --prefix doc/images/gv_tile_ir_
+	$(PYTHON) scripts/ir_map.py pictures --dir $(IR_OUT) --bumps $(IR_BUMP_MAP) --prefix doc/images/gavial_cdc_ir_

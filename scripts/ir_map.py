@@ -434,6 +434,52 @@ def pictures(args):
         print(f"wrote {path}")
 
 
+# One level's own drop from its sign-off run's voltages, fed at its pins
+def level_pictures(args):
+    directory = Path(args.dir)
+    header = Path(args.def_file).read_text()[:20000]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", header)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", header)
+    if not units or not die:
+        fail(f"{args.def_file}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    die_width = (int(die.group(3)) - int(die.group(1))) / scale
+    die_height = (int(die.group(4)) - int(die.group(2))) / scale
+    margin, legend = 20, 150
+    for rail in RAILS:
+        points = read_voltages(directory / f"{rail}.voltage.csv", rail, args.supply)
+        top_mv = max(float(points[:, 2].max()), 1e-6)
+        width = int(die_width * args.scale) + 2 * margin + legend
+        height = int(die_height * args.scale) + 2 * margin
+        image = np.full((height, width, 3), 20, np.uint8)
+        field = np.full((int(die_height * args.scale) + 1, int(die_width * args.scale) + 1), np.nan)
+        columns = np.clip((points[:, 0] * args.scale).astype(int), 0, field.shape[1] - 1)
+        rows = np.clip(field.shape[0] - 1 - (points[:, 1] * args.scale).astype(int), 0, field.shape[0] - 1)
+        np.fmax.at(field, (rows, columns), points[:, 2])
+        for _ in range(3):
+            padded = np.pad(field, 1, constant_values=np.nan)
+            spread = field
+            for dy, dx in ((0, 1), (2, 1), (1, 0), (1, 2)):
+                spread = np.fmax(spread, padded[dy:dy + field.shape[0], dx:dx + field.shape[1]])
+            field = np.where(np.isnan(field), spread, field)
+        known = ~np.isnan(field)
+        area = image[margin:margin + field.shape[0], margin:margin + field.shape[1]]
+        area[:] = 60
+        area[known] = color(field[known] / top_mv)
+        bar_x = width - legend + 16
+        bar_top, bar_bottom = margin + 40, height - margin - 16
+        steps = np.linspace(1.0, 0.0, bar_bottom - bar_top)
+        image[bar_top:bar_bottom, bar_x:bar_x + 20] = color(steps)[:, None, :]
+        text(image, bar_x, margin, rail)
+        text(image, bar_x + 28, bar_top, f"{top_mv:.2f}")
+        text(image, bar_x + 28, bar_top + 20, "mV")
+        text(image, bar_x + 28, bar_bottom - 14, "0")
+        path = Path(f"{args.prefix}{rail}.png")
+        path.parent.mkdir(parents=True, exist_ok=True)
+        write_png(path, image)
+        print(f"wrote {path}: worst {top_mv:.2f} mV, {100 * top_mv / (args.supply * 1e3):.3f}% of the supply")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Drop verdict across both levels, and its maps")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -451,6 +497,14 @@ def main():
     drop.add_argument("--top-report", help="the top's sign-off report, for the comparison")
     drop.add_argument("--scale", type=float, default=2.0, help="pixels per um")
     drop.set_defaults(run=drop_map)
+    level = commands.add_parser("level-pictures", help="pictures of one level's own drop, one a rail")
+    level.add_argument("--dir", required=True, help="folder of VDD.voltage.csv and VSS.voltage.csv")
+    level.add_argument("--def", dest="def_file", required=True, help="the level's DEF, for its die")
+    level.add_argument("--supply", type=float, default=0.7)
+    level.add_argument("--prefix", required=True, help="path of each picture but its rail and .png")
+    level.add_argument("--scale", type=float, default=5.0, help="pixels per um")
+    level.set_defaults(run=level_pictures)
+
     picture = commands.add_parser("pictures", help="pictures of a finished drop run, one a rail")
     picture.add_argument("--dir", required=True)
     picture.add_argument("--bumps", required=True, help="bump map, net,x_um,y_um,pad_um")
