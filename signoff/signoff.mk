@@ -132,10 +132,15 @@ project-checks:
 # check of the next run compares with.
 SIGNOFF_RUN_OPTIONS ?= --record
 
+# The top's mutant bench build takes up to 17 GB, and beside every other
+# check of a whole run it was killed for memory (48 GB), so the top's whole
+# run keeps to two checks at a time.
+SIGNOFF_TOP_JOBS ?= 2
+
 signoff:
 	$(MAKE) top
 	@failed=""; \
 	$(SIGNOFF) run signoff/gv_tile.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile"; \
-	$(SIGNOFF) run signoff/gavial_cdc.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc"; \
+	$(SIGNOFF) run signoff/gavial_cdc.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc"; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
