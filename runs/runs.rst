@@ -27,11 +27,17 @@ top_first_route             top       route     +1.1 (2)   0         +5.3      0
 tile_first_route            gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
 top_second_route            top       route     -23.1 (2)  --        +9.7      0         0      see record
 top_second_route            top       route     +0.7 (2)   0         +7.4      0         0      see record
+closure                     top       route     -1.4 (2)   --        +2.2      0         0      see record
+closure                     top       route     +0.0 (3)   0         +2.9      0         0      see record
+closure                     top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
+closure                     gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
 
 (2) From the sign-off run, which extracts the parasitics afresh.
+
+(3) The flow's own final report of the same layout as the row above it.
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.
@@ -45,3 +51,8 @@ runs since the first full pass asked for no change to the logic: the last
 change to ``rtl/`` was a comment on the scan chain order. A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, named in
 its commit.
+
+One change followed, at commit f4cbbe9: the merge is also held in the BIST
+finish cycle. Its reason is the top bench's run bist, which failed on the
+frozen RTL with 21 errors once its load section tested each SRAM
+(``closure.rst`` and review table F1).
