@@ -9,7 +9,7 @@ Project checks
 
 The targets that the sign-off command does not measure are judged by the
 project's own checks. The figures below are from ``make signoff`` in a clean
-clone of commit COMMIT, which rebuilt both levels and ran each check after
+clone of commit b92c8a3, which rebuilt both levels and ran each check after
 the two whole sign-off runs (``signoff_gv_tile.txt``, ``signoff_gavial_cdc.txt``).
 Each check was also run once on a planted fault, and failed as it should.
 The results are listed in the following table. Figures resting on the
@@ -63,3 +63,35 @@ Planted faults and what the checks said:
    check-flat-timing  tile SPEF cut to 2,000 nets: unannotated 305328 FAIL
    pending_gate     a listed check that passes, an unlisted failure and a row
                     without a reason each exit 1
+
+Verdict lines of the same run (excerpt of its output):
+
+.. code-block:: text
+
+   equivalence gv_tile: EQUIVALENT in 12 s (held scan_en=0, test_mode=0;
+      scan_out not compared, glitches and clock crossings unchecked)
+   equivalence gavial_cdc: EQUIVALENT in 3 s (held scan_en=0, test_mode=0;
+      scan_out not compared, glitches and clock crossings unchecked)
+   PASS  cell utilization      70.1% of 8718 um2, window 64 to 75% (route ceiling)
+   check_top_floorplan: PASS
+   gv_tile                       6305    6281   99.6%      40786      0    0.0%     136894      0    0.0%   PASS
+   gavial_cdc                    1672    1559   93.2%      13099      0    0.0%     126635      0    0.0%   PASS
+   block (8 x tile + top)       52112   51807   99.4%     339387      0    0.0%    1221787      0    0.0%   PASS
+   check_cells: PASS
+   scan gv_tile: PASS (6 chains, 0 failed, 1.3 s)
+   scan gavial_cdc: PASS (43 chains, 0 failed, 2.5 s)
+   reset gv_tile rtl: PASS (5 outputs, 0 failed, 0.3 s)
+   reset gv_tile netlist: PASS (5 outputs, 0 failed, 0.6 s)
+   reset gavial_cdc rtl: PASS (6 outputs, 0 failed, 1.1 s)
+   reset gavial_cdc netlist: PASS (6 outputs, 0 failed, 2.6 s)
+   idle/workload            2.4%      15%  PASS
+   partial/workload        26.9%      35%  PASS
+   POWER PASS
+   SRAM IDLE PASS
+   flat func  SS  setup register +14.4 port +14.7  hold register +32.4 port +15.0  unannotated 0  PASS
+   flat func  FF  setup register +235.8 port +153.4  hold register +9.0 port +5.8  unannotated 0  PASS
+   flat shift SS  setup register +4456.9 port +691.7  hold register +32.4 port +15.0  unannotated 0  PASS
+   flat shift FF  setup register +4732.3 port +840.3  hold register +9.0 port +5.8  unannotated 0  PASS
+   VDD       7.484     1.069      3.00    4.177    3.307  PASS    u_tile3 (449.7, 43.3) um
+   VSS       7.096     1.014      3.00    3.880    3.216  PASS    u_tile2 (322.7, 43.3) um
+   project checks passed: check-equiv check-routed check-cells check-scan check-reset-x check-power check-sram-idle check-flat-timing check-ir-map

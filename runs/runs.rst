@@ -31,6 +31,8 @@ closure                     top       route     -1.4 (2)   --        +2.2      0
 closure                     top       route     +0.0 (3)   0         +2.9      0         0      see record
 closure                     top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
 closure                     gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
+signoff_gv_tile (4)         gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
+signoff_gavial_cdc (4)      top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -38,6 +40,10 @@ closure                     gv_tile   route     +12.1 (2)  0         +9.0      0
 (2) From the sign-off run, which extracts the parasitics afresh.
 
 (3) The flow's own final report of the same layout as the row above it.
+
+(4) The whole sign-off runs of ``make signoff`` in a clean clone of commit
+b92c8a3, which rebuilt both levels from an empty ``build/``. Both gave
+SIGNOFF PASS.
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -8,22 +8,23 @@ gavial_cdc,bench_partial_start_ns,7889
 gavial_cdc,bench_samples_per_cycle,8
 gavial_cdc,bench_workload_end_ns,24289.3
 gavial_cdc,bench_workload_start_ns,22929.3
-gavial_cdc,cell_area_um2,1781.88
+gavial_cdc,cell_area_um2,1738.18
 gavial_cdc,core_area_um2,113575
 gavial_cdc,die_area_um2,115238
 gavial_cdc,excepted_endpoints,640
 gavial_cdc,exceptions,32
-gavial_cdc,hold_slack_ns,0.007391
+gavial_cdc,hold_slack_ns,0.009303
 gavial_cdc,max_delays_ns,10.68
 gavial_cdc,period_ns,0.68
-gavial_cdc,power_mw,51.1961
-gavial_cdc,setup_slack_ns,0.000669
-gavial_cdc,synth_cells,6992
+gavial_cdc,power_mw,177.411
+gavial_cdc,setup_slack_ns,0.018357
+gavial_cdc,synth_cells,6987
 gavial_cdc,timed_endpoints,9193
-gavial_cdc,wire_length_um,257912
-gv_tile,bench_tile_records_per_cycle,1
+gavial_cdc,wire_length_um,242743
+gv_tile,bench_tile_peak_records_per_cycle,1
+gv_tile,bench_tile_records_per_cycle,0.125
 gv_tile,bench_tile_samples_per_cycle,1
-gv_tile,bench_workload_end_ns,7494
+gv_tile,bench_workload_end_ns,19394
 gv_tile,bench_workload_start_ns,5794
 gv_tile,cell_area_um2,6079.9
 gv_tile,core_area_um2,8718.37
@@ -33,7 +34,7 @@ gv_tile,exceptions,24
 gv_tile,hold_slack_ns,0.008978
 gv_tile,max_delays_ns,11.08
 gv_tile,period_ns,0.68
-gv_tile,power_mw,6.12165
+gv_tile,power_mw,19.6794
 gv_tile,setup_slack_ns,0.012093
 gv_tile,synth_cells,36953
 gv_tile,timed_endpoints,25734

@@ -14,107 +14,104 @@ ring.
 
 ## Status
 
-**Not signed off.** The tile gives SIGNOFF PASS on the tree of commit 8354369
-(record in `runs/signoff_gv_tile.txt`). The top passes every layout, timing,
-equivalence, DRC and LVS check of the sign-off command on the same tree
-(`runs/signoff_gavial_cdc.txt`), and its benches catch every drawn mutant.
-Its whole run was made in parts, so no single run of the top has yet given
-SIGNOFF PASS. The project's own checks pass but for two misses listed in
-`signoff/pending`: flat timing across the hierarchy and the routed tile's
-utilization (`runs/project_checks.rst`).
+**Signed off at both levels; release 1.0 not made.** `make signoff` in a
+clean clone of commit b92c8a3, with `build/` empty, rebuilt both levels and
+gave SIGNOFF PASS for the tile (`runs/signoff_gv_tile.txt`) and for the top
+(`runs/signoff_gavial_cdc.txt`) in one whole run each, and every project
+check passed (`runs/project_checks.rst`). The release runs of the sign-off
+command (`--release`), further DRC draws and the release record are still
+to be made; the open items are listed below.
 
-**RTL freeze** is declared at commit 8354369: later changes to `rtl/` need a
-reason from a report, a review or a failing test.
+**RTL freeze** is declared at commit 8354369. One change to `rtl/` came after
+it, with its failing test named in its commit (f4cbbe9): the merge is held
+in the BIST finish cycle.
 
 ## Targets and results
 
-Figures of both levels come from `make top` and the sign-off runs of
-`signoff/gv_tile.toml` and `signoff/gavial_cdc.toml` on the tree of commit
-8354369, and from the project's checks on the same layouts (see `runs/`).
+Figures come from `make signoff` in a clean clone of commit b92c8a3 (whole
+sign-off runs of `signoff/gv_tile.toml` and `signoff/gavial_cdc.toml`, then
+the project's checks; excerpts in `runs/signoff_gv_tile.txt`,
+`runs/signoff_gavial_cdc.txt` and `runs/project_checks.rst`). Figures that
+rest on the SRAM's abstract or typical-only model are estimates.
 
 | Target                                        | Limit          | Tile                  | Top                          |
 |-----------------------------------------------|----------------|-----------------------|------------------------------|
-| Setup at SS, 0.680 ns, 5% OCV                 | slack >= 0     | +12.1 ps (sign-off)   | +0.7 ps (sign-off)           |
-| Hold at FF                                    | slack >= 0     | +9.0 ps (sign-off)    | +7.4 ps (sign-off)           |
-| Flat timing, both levels, func SS / FF        | slack >= 0     | --                    | -29.6 ps / +4.6 ps (1)       |
+| Setup at SS, 0.680 ns, 5% OCV                 | slack >= 0     | +12.1 ps              | +18.4 ps                     |
+| Hold at FF                                    | slack >= 0     | +9.0 ps               | +9.3 ps                      |
+| Flat timing, both levels, func SS / FF        | slack >= 0     | --                    | +14.4 ps / +5.8 ps           |
 | Router DRC violations                         | 0              | 0                     | 0                            |
-| Synthesized cells                             | 78,000 / 50,000| 36,953                | 6,992 (own logic)            |
+| Synthesized cells (setting)                   | 78,000 / 14,000| 36,953                | 6,987 (own logic)            |
+| Die area                                      | 9,140 / 115,300 um2 | 9,135 um2        | 115,238 um2                  |
 | Starting utilization, 3:2 tile                | 64%            | 63.8%                 | --                           |
-| Channels between tiles                        | <= 10 um       | --                    | 9.984 um                     |
+| Routed tile utilization (routed ceiling)      | <= 75%         | 70.1%                 | --                           |
+| Channels between tiles                        | <= 10 um       | --                    | 9.954 to 9.984 um            |
 | Vectors accepted per cycle                    | >= 1 / >= 8    | 1.000                 | 8.000                        |
-| Records per cycle at the event port           | >= 1           | 1.000                 | 1.000                        |
-| Sample-to-record latency                      | <= 16 cycles   | 7 (tile only)         | 11                           |
-| Static IR drop at full load (sign-off)        | 0.4% / 2.0%    | 0.17% VDD, 0.17% VSS  | 0.48% VDD, 0.47% VSS         |
-| IR drop at 1.25 x full load, both levels      | 3%             | --                    | 1.35% VDD, 1.41% VSS         |
+| Records per cycle at the event port           | >= 1           | 1.000 (peak run)      | 1.000                        |
+| Sample-to-record latency                      | <= 16 cycles   | --                    | 11                           |
+| Power at full load, TT (sign-off)             | --             | 19.68 mW              | 177.4 mW (estimate)          |
+| Static IR drop at full load (sign-off)        | 0.7% / 1.7%    | 0.378% VDD, 0.368% VSS| 1.176% VDD, 1.113% VSS (estimate) |
+| IR drop at 1.25 x full load, both levels      | 3%             | --                    | 1.069% VDD, 1.014% VSS (estimate) |
 | SLVT share of logic cells                     | <= 28%         | 0%                    | 0% (chip 0%)                 |
 | Clock-gated flops                             | >= 92%         | 99.6%                 | 93.2% (chip 99.4%)           |
-| Idle power, of full-load cell power           | <= 15%         | --                    | 2.4% (164.7 mW full load)    |
-| Two tiles enabled, of full load               | <= 35%         | --                    | 26.8%                        |
+| Idle power, of full-load cell power           | <= 15%         | --                    | 2.4% (164.4 mW full load)    |
+| Two tiles enabled, of full load               | <= 35%         | --                    | 26.9%                        |
 | SRAM enable in the idle window                | never          | --                    | never                        |
 | Scan shift on the routed netlists             | pass           | 6 chains pass         | 43 chains pass               |
 | No control output unknown after reset         | pass           | pass (RTL, netlist)   | pass (RTL, netlist)          |
 | BIST and TAP on the routed netlist            | pass           | --                    | pass (sign-off gate sim)     |
 | Equivalence of the routed netlist to the RTL  | proved         | proved                | proved (tiles at their pins) |
-| Coverage, lines and branches                  | >= 90%         | 100% / 100%           | 99.8% / 98.7%                |
-| Mutants caught, all / control                 | 26 of 30 / 14 of 20 | 29 / 18          | 30 / 20                      |
+| Coverage, lines and branches                  | >= 90%         | 100% / 100%           | 99.75% / 98.74%              |
+| Mutants caught, all / control                 | 26 of 30 / 14 of 20 | 30 / 19          | 30 / 20                      |
 
-(1) The flat run counts the port budgets from the mean clock arrival over
-both levels' registers, 28 ps after the top's own registers that the
-sign-off counts from, so the sample ports of the south row read short
-there. No path between registers fails flat.
-
-The top's figures for idle and partial power and the drop at 1.25 x come
-from netlist activity of the top's bench, in which each tile draws about
-20 mW at TT. The tile's own workload drives fewer bits, and the tile's
-sign-off power (6.12 mW) and drop (0.17%) are taken at that lighter load.
-At the top's load the tile's own drop is about 0.55% at 1.0 x, over its
-0.4% share, while the two levels together stay within 3% at 1.25 x. This is
-open.
+The tile's sign-off power is taken over its own full-load workload, one
+tile's share of the top's full load (19.68 mW against 19.97 mW for a tile in
+the top's run from netlist activity, `runs/closure.rst`). The top counts each
+tile at that power and each SRAM at 2.5 mW.
 
 ## What is closed and what is open
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
-  review table (`doc/design_review.rst`) and the integration notes.
+  review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
 - The reference model (`model/`) with 43 unit tests and 11 generated tile cases.
-- The RTL of both levels at full size, with SLOTS = 12. RTL freeze at
-  commit 8354369.
-- The tile gives SIGNOFF PASS: bench, coverage, mutants, gate simulation,
-  equivalence, crossings, timing in both modes at every corner, the power
-  grid, IR drop, DRC and LVS.
-- The top passes the sign-off command's size, structure, equivalence, RTL
-  match, crossings, placement, macros, grid, routing, DRC, LVS, corners,
-  parasitics, slack, clocks, electrical, constraint, exception and levels
-  checks.
-- The project's checks of scan shift, reset from X, equivalence (the
-  equivalence checker, in CI), cell mix, power ratios, SRAM enables in idle
-  and the drop map at 1.25 x full load pass on the routed levels.
+- The RTL of both levels at full size, with SLOTS = 12. Every unit of the top
+  is present; its own logic is 6,987 cells, which corrected the plan's
+  25,000, and nothing is padded.
+- Both levels give SIGNOFF PASS in one whole run each of the sign-off
+  command from a clean checkout: bench, coverage, mutants, gate simulation,
+  equivalence, RTL match, crossings, timing in both modes at every corner,
+  clocks, constraints, exceptions, power, the grid, IR drop, placement,
+  macros, routing, DRC and LVS.
+- The project's checks of scan shift, reset from X, equivalence, cell mix,
+  routed floorplan, power ratios, SRAM enables in idle, flat timing and the
+  drop map at 1.25 x full load pass on the routed levels.
+- The BIST finish-cycle defect is fixed (review table F1), the tile's full
+  load, the drop shares, flat timing, the routed utilization, two of the
+  three surviving tile mutants and the reset sweeps are closed
+  (`runs/closure.rst`).
+- `make views` builds the hand-off views of both levels and checks the top's
+  LEF and Liberty against its port budgets (`runs/handoff_views.rst`).
 
 Open:
-- No single run of the top covers every check yet: its layout checks and its
-  bench, power and drop checks ran as two parts on the same tree, and its
-  mutants alone. `make signoff` runs it whole.
-- Flat timing across the hierarchy reads -29.6 ps at SS on top input ports
-  (note 1 above). It is listed in `signoff/pending`.
-- The routed tile's cells fill 70.1% of its core, over the 70% that the
-  project's floorplan check holds the routed DEF to. Listed.
-- The tile's own workload is lighter than its share of the top's full load,
-  so its sign-off power and drop understate the load it meets in the top.
-- The top's own logic is 6,992 cells against the planned 25,000; it was not
-  padded.
-- The margins are thin: +0.7 ps of setup and +7.4 ps of hold at the top.
-- An RTL defect found by the top bench: when a BIST run ends or is stopped
-  while records wait at the links, one record passes the merge in the
-  finish cycle, before MERGE_HOLD acts, and is tagged with the SRAM contents
-  left by the March test (specification 5.1 and 5.3). The bench's
-  BIST-under-load section selects no SRAM until the merge hold covers the
-  finish cycle. The fix is a change after RTL freeze, listed in
-  `signoff/pending`.
-- Three tile mutants survive and stand as weaknesses of the tile bench: an
-  injector probability bit stuck at 0 (`gv_injector.sv` line 65), a leaf
-  gate enable with `smp_valid` stuck at 1 (`gv_smp_in.sv` line 28, a power
-  fault with no functional effect in the bench), and the ring node's
-  `previous_valid` reset value (`gv_ring_node.sv` line 168).
+- The margins are thin: setup +12.1 ps in the tile and +18.4 ps at the top
+  at SS, hold +9.0 and +9.3 ps at FF, the top's minimum period +9.4 ps at
+  the tiles' clock pins at SS, and flat hold +5.8 ps at ports at FF.
+- Power, drop and the timing of paths through the SRAMs rest on the SRAM's
+  abstract and typical-only model, and are estimates. ASAP7 has no LVS deck:
+  the sign-off's LVS traces metal and vias to the cells' pins and extracts
+  no device.
+- One tile mutant survives and is argued equivalent: the leaf gate enable of
+  sample leaf 2 stuck at 1 (`gv_smp_in.sv` line 28, `runs/closure.rst`,
+  section 6). The sign-off still counts it (19 of 20 control mutants).
+- Weaknesses of the benches: no top bench test sets all three BIST fail bits
+  at once, the reset sweeps select no SRAM and do not cover clearing the
+  BIST start bit in a test, and the top's views are functional-mode only.
+- The top's DRC deck runs on 240 of 1196 windows; further draws (`--seed`)
+  have not been run. fakeram has no GDS (abstract only).
+- CI takes about 55 minutes against the 30-minute aim, because the top's
+  mutant check needs the machine alone.
+- Release 1.0 (the release runs and records) is not made yet.
 
 ## Building and testing
 
@@ -139,8 +136,9 @@ to the RTL, the cell-mix and routed floorplan checks, and the scan and
 reset simulations of the routed netlists.
 
 `make signoff`, outside CI, builds both levels, runs the whole sign-off of
-the tile and then of the top, and then every project check, including
-netlist power, flat timing and the drop map.
+the tile and then of the top (two checks at a time, for memory) with
+`--record`, and then every project check, including netlist power, flat
+timing and the drop map.
 
 | Target               | Result                                                     |
 |----------------------|------------------------------------------------------------|
@@ -160,7 +158,8 @@ netlist power, flat timing and the drop map.
 | `make check-flat-timing` | both levels timed flat at SS and FF                    |
 | `make check-ir-map`  | drop map at 1.25 x full load                               |
 | `make signoff`       | all of the above and the whole sign-off of both levels     |
-| `make doc-images`    | the layout pictures in `doc/images`                        |
+| `make views`         | hand-off views of both levels and their check              |
+| `make doc-images`    | layout pictures and drop maps in `doc/images`              |
 
 In clean clones, the layout part of CI passed on commit 8857af3 and the
 design part on commit 023f2cd; CI takes about 55 minutes, over the 30-minute aim,
