@@ -18,6 +18,10 @@ SUM_TOLERANCE = 0.01
 INSTANCE_LINE = re.compile(r"^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)\s*$")
 COUNT_LINE = re.compile(r"^\s*(\w+)\s+(\d+)\s*$")
 FIELDS = ("internal", "switching", "leakage", "total")
+# Groups of the power report: the clock group holds the cells whose outputs
+# are all clock nets (tree buffers and clock gates, at both levels), the
+# macro group the SRAMs.
+GROUPS = ("Total", "Macro", "Clock")
 
 
 class CheckError(Exception):
@@ -50,7 +54,7 @@ def read_header(path):
 def read_groups(path):
     try:
         groups = json.loads(read_text(path))
-        return {name: {field: float(groups[name][field]) for field in FIELDS} for name in ("Total", "Macro")}
+        return {name: {field: float(groups[name][field]) for field in FIELDS} for name in GROUPS}
     except (ValueError, KeyError, TypeError) as error:
         raise CheckError(f"{path}: power groups not understood ({error})")
 
@@ -146,6 +150,17 @@ def report(results, tiles):
                      f"{milliwatts(total['total'])}{milliwatts(total['internal'])}{milliwatts(total['switching'])}"
                      f"{milliwatts(total['leakage'])}{milliwatts(result['groups']['Macro']['total'])}"
                      f"{milliwatts(result['cells'])}{result['annotated']:8.1%}")
+
+    lines += ["", "Split of each window's power, in mW (the clock tree is counted inside the tiles and the top", "logic as well, so the first three columns add up to the total)", ""]
+    lines.append(f"{'window':<10}{'tiles':>9}{'top':>9}{'SRAMs':>9}{'total':>9}{'clock':>9}{'clock%':>8}")
+    for result in results:
+        levels = result["levels"]
+        tiles_sum = sum(value for name, value in levels.items() if name not in ("top", "macro"))
+        total = result["groups"]["Total"]["total"]
+        clock = result["groups"]["Clock"]["total"]
+        lines.append(f"{result['window']:<10}{milliwatts(tiles_sum)}{milliwatts(levels['top'])}"
+                     f"{milliwatts(levels['macro'])}{milliwatts(total)}{milliwatts(clock)}"
+                     f"{clock / total if total > 0 else 0.0:8.1%}")
 
     lines += ["", "Cell power by level, in mW", ""]
     names = ["top"] + tiles
