@@ -92,6 +92,9 @@ Closed:
   (`runs/closure.rst`).
 - `make views` builds the hand-off views of both levels and checks the top's
   LEF and Liberty against its port budgets (`runs/handoff_views.rst`).
+- Records for the hand-off from the same run: the simulations on the final
+  netlists (`runs/final_netlists.rst`) and the power of the three windows
+  split into tiles, top logic, SRAMs and clock tree (`runs/power.rst`).
 
 Open:
 - The margins are thin: setup +12.1 ps in the tile and +18.4 ps at the top
@@ -109,7 +112,7 @@ Open:
   BIST start bit in a test, and the top's views are functional-mode only.
 - The top's DRC deck runs on 240 of 1196 windows; further draws (`--seed`)
   have not been run. fakeram has no GDS (abstract only).
-- CI takes about 55 minutes against the 30-minute aim, because the top's
+- CI takes about 47 minutes against the 30-minute aim, because the top's
   mutant check needs the machine alone.
 - Release 1.0 (the release runs and records) is not made yet.
 
@@ -161,9 +164,12 @@ timing and the drop map.
 | `make views`         | hand-off views of both levels and their check              |
 | `make doc-images`    | layout pictures and drop maps in `doc/images`              |
 
-In clean clones, the layout part of CI passed on commit 8857af3 and the
-design part on commit 023f2cd; CI takes about 55 minutes, over the 30-minute aim,
-because the top's mutant check needs the machine alone.
+`make ci` as one command last passed on commit bcc0f6c, in about 47
+minutes, over the 30-minute aim, because the top's mutant check needs the
+machine alone. On commit b92c8a3, `make signoff` in a clean clone
+ran every sign-off check and every project check that CI runs, and
+`make check-model`, `check-tile`, `check-top` and `check-early` passed in the
+same clone afterwards; `make ci` itself was not run again on that commit.
 
 `build/` is made by the flow. It may be a link to a folder elsewhere.
 
