@@ -18,9 +18,9 @@ ring.
 clean clone of commit b92c8a3, with `build/` empty, rebuilt both levels and
 gave SIGNOFF PASS for the tile (`runs/signoff_gv_tile.txt`) and for the top
 (`runs/signoff_gavial_cdc.txt`) in one whole run each, and every project
-check passed (`runs/project_checks.rst`). The release runs of the sign-off
-command (`--release`), further DRC draws and the release record are still
-to be made; the open items are listed below.
+check passed (`runs/project_checks.rst`). The tile's release run passed
+too; the top's release run and the release record are still to be made
+(`runs/release.rst`). The open items are listed below.
 
 **RTL freeze** is declared at commit 8354369. One change to `rtl/` came after
 it, with its failing test named in its commit (f4cbbe9): the merge is held
@@ -110,11 +110,15 @@ Open:
 - Weaknesses of the benches: no top bench test sets all three BIST fail bits
   at once, the reset sweeps select no SRAM and do not cover clearing the
   BIST start bit in a test, and the top's views are functional-mode only.
-- The top's DRC deck runs on 240 of 1196 windows; further draws (`--seed`)
-  have not been run. fakeram has no GDS (abstract only).
+- DRC runs on samples of windows. With four more draws of each level
+  (`runs/release.rst`), all passing, 86 of the tile's 96 windows and
+  690 of the top's 1196 have been checked; the rest have not. fakeram
+  has no GDS (abstract only).
 - CI takes about 47 minutes against the 30-minute aim, because the top's
   mutant check needs the machine alone.
-- Release 1.0 (the release runs and records) is not made yet.
+- Release 1.0 is not made: the tile's release run (`--release`) gives
+  SIGNOFF PASS; the top's release run and the release record are still to
+  be made (`runs/release.rst`).
 
 ## Building and testing
 
