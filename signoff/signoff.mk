@@ -14,7 +14,7 @@ SYNTH_NETLIST  ?= synth.v
 early_input = $(firstword $(wildcard $(1)/$(PLACED_DEF)) $(1)/$(SYNTH_NETLIST))
 
 .PHONY: check-design check-layout check-cells check-routed check-early check-model ci ci-design ci-layout \
-        signoff project-checks
+        signoff project-checks release
 
 # ---------------------------------------------------------------------------
 # Sources, benches and configuration
@@ -144,3 +144,9 @@ signoff:
 	$(SIGNOFF) run signoff/gavial_cdc.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc"; \
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+# The release: the same sequence with the release bars in place of --record.
+# Nothing may be open, and the record check compares each level's figures
+# with the committed runs/signoff.csv, which this run leaves unchanged.
+release:
+	$(MAKE) signoff SIGNOFF_RUN_OPTIONS=--release
