@@ -12,7 +12,9 @@ The routed netlists of both levels (``final.v``) were simulated in
 gate simulation runs every bench run on the synthesized and on the routed
 netlist, from three random starts and from all ones. The project's scripts
 run the scan shift and the four-state reset check. The runs are listed in
-the following table.
+the following table. ``make release`` on commit 28ec674, which rebuilt the
+same layouts (``release.rst``, section 3), ran all of them again on its own
+routed netlists, with the same results.
 
 =====================================  =================================  ==========================  ========
 Simulation                             Netlist                            Run by                      Result

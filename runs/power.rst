@@ -13,7 +13,9 @@ netlists of both levels, at TT, with the extracted parasitics of the top
 (``final.spef``) and of the tile (``route.spef``, read once for each of the
 eight copies). The split table was then written by ``scripts/power_ratio.py``
 of the following commit from the same run's reports; that script reads the
-power tool's reports and runs no tool.
+power tool's reports and runs no tool. ``make release`` on commit 28ec674,
+which rebuilt the same layouts (``release.rst``, section 3), ran both checks
+again, the split table included, and printed every figure below unchanged.
 
 1. Windows
 ==========

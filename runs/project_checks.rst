@@ -11,6 +11,8 @@ The targets that the sign-off command does not measure are judged by the
 project's own checks. The figures below are from ``make signoff`` in a clean
 clone of commit b92c8a3, which rebuilt both levels and ran each check after
 the two whole sign-off runs (``signoff_gv_tile.txt``, ``signoff_gavial_cdc.txt``).
+``make release`` on commit 28ec674 ran all nine again after the release runs,
+and every one passed with the figures below (``release.rst``, section 3).
 Each check was also run once on a planted fault, and failed as it should.
 The results are listed in the following table. Figures resting on the
 SRAM's abstract view or its typical-only model are estimates.

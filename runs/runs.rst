@@ -33,6 +33,8 @@ closure                     top       route     +18.4 (2)  0         +9.3      0
 closure                     gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
 signoff_gv_tile (4)         gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
 signoff_gavial_cdc (4)      top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
+release_gv_tile (5)         gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
+release_gavial_cdc (5)      top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -44,6 +46,10 @@ signoff_gavial_cdc (4)      top       route     +18.4 (2)  0         +9.3      0
 (4) The whole sign-off runs of ``make signoff`` in a clean clone of commit
 b92c8a3, which rebuilt both levels from an empty ``build/``. Both gave
 SIGNOFF PASS.
+
+(5) The release runs of ``make release`` in a clean clone of commit 28ec674,
+which rebuilt both levels from an empty ``build/`` into the same layouts as
+(4). Both gave SIGNOFF PASS with their record checks (``release.rst``).
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

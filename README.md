@@ -14,13 +14,15 @@ ring.
 
 ## Status
 
-**Signed off at both levels; release 1.0 not made.** `make signoff` in a
-clean clone of commit b92c8a3, with `build/` empty, rebuilt both levels and
-gave SIGNOFF PASS for the tile (`runs/signoff_gv_tile.txt`) and for the top
-(`runs/signoff_gavial_cdc.txt`) in one whole run each, and every project
-check passed (`runs/project_checks.rst`). The tile's release run passed
-too; the top's release run and the release record are still to be made
-(`runs/release.rst`). The open items are listed below.
+**Release 1.0, signed off at both levels.** `make release` in a clean clone
+of commit 28ec674, with `build/` empty, rebuilt both levels from RTL, gave
+SIGNOFF PASS in the release run (`--release`) of the tile
+(`runs/release_gv_tile.txt`) and of the top (`runs/release_gavial_cdc.txt`),
+each record check finding the figures of `runs/signoff.csv`, and every
+project check passed; `make views` then built the hand-off views and
+passed their check. The release record is `runs/release.rst`. The release
+commit is the one that adds that record; it changes no input of the build.
+The open items are listed below.
 
 **RTL freeze** is declared at commit 8354369. One change to `rtl/` came after
 it, with its failing test named in its commit (f4cbbe9): the merge is held
@@ -31,7 +33,9 @@ in the BIST finish cycle.
 Figures come from `make signoff` in a clean clone of commit b92c8a3 (whole
 sign-off runs of `signoff/gv_tile.toml` and `signoff/gavial_cdc.toml`, then
 the project's checks; excerpts in `runs/signoff_gv_tile.txt`,
-`runs/signoff_gavial_cdc.txt` and `runs/project_checks.rst`). Figures that
+`runs/signoff_gavial_cdc.txt` and `runs/project_checks.rst`). `make release`
+on commit 28ec674 rebuilt the same layouts and gave the same figures
+(`runs/release.rst`, section 3). Figures that
 rest on the SRAM's abstract or typical-only model are estimates.
 
 | Target                                        | Limit          | Tile                  | Top                          |
@@ -95,6 +99,9 @@ Closed:
 - Records for the hand-off from the same run: the simulations on the final
   netlists (`runs/final_netlists.rst`) and the power of the three windows
   split into tiles, top logic, SRAMs and clock tree (`runs/power.rst`).
+- Release 1.0: `make release` and `make views` on commit 28ec674, both
+  release runs SIGNOFF PASS with their record checks, and DRC on further
+  draws of both layouts, all passing (`runs/release.rst`).
 
 Open:
 - The margins are thin: setup +12.1 ps in the tile and +18.4 ps at the top
@@ -110,15 +117,17 @@ Open:
 - Weaknesses of the benches: no top bench test sets all three BIST fail bits
   at once, the reset sweeps select no SRAM and do not cover clearing the
   BIST start bit in a test, and the top's views are functional-mode only.
-- DRC runs on samples of windows. With four more draws of each level
-  (`runs/release.rst`), all passing, 86 of the tile's 96 windows and
-  690 of the top's 1196 have been checked; the rest have not. fakeram
-  has no GDS (abstract only).
-- CI takes about 47 minutes against the 30-minute aim, because the top's
-  mutant check needs the machine alone.
-- Release 1.0 is not made: the tile's release run (`--release`) gives
-  SIGNOFF PASS; the top's release run and the release record are still to
-  be made (`runs/release.rst`).
+- DRC runs on samples of windows. With further draws (`runs/release.rst`,
+  section 5), all passing, 95 of the tile's 96 windows and
+  about 997 of the top's 1196 have been checked; the rest have not. The
+  count of windows names each window by the shapes near it, and is an
+  estimate (two windows of one draw got one name). fakeram has no GDS
+  (abstract only).
+- No BIST run on the kit's SRAM model, which ORs each write into the
+  stored word; the benches use a model of their own. No power at a corner
+  other than TT, and no glitch power.
+- CI takes about an hour against the 30-minute aim (3,569 s on commit
+  1f0da1d), because the top's mutant check needs the machine alone.
 
 ## Building and testing
 
@@ -145,7 +154,9 @@ reset simulations of the routed netlists.
 `make signoff`, outside CI, builds both levels, runs the whole sign-off of
 the tile and then of the top (two checks at a time, for memory) with
 `--record`, and then every project check, including netlist power, flat
-timing and the drop map.
+timing and the drop map. `make release` runs the same sequence with
+`--release` in place of `--record`: nothing may be open, and each level's
+figures are compared with the committed `runs/signoff.csv`.
 
 | Target               | Result                                                     |
 |----------------------|------------------------------------------------------------|
@@ -165,15 +176,14 @@ timing and the drop map.
 | `make check-flat-timing` | both levels timed flat at SS and FF                    |
 | `make check-ir-map`  | drop map at 1.25 x full load                               |
 | `make signoff`       | all of the above and the whole sign-off of both levels     |
+| `make release`       | `make signoff` with the release bars, records unchanged    |
 | `make views`         | hand-off views of both levels and their check              |
 | `make doc-images`    | layout pictures and drop maps in `doc/images`              |
 
-`make ci` as one command last passed on commit bcc0f6c, in about 47
-minutes, over the 30-minute aim, because the top's mutant check needs the
-machine alone. On commit b92c8a3, `make signoff` in a clean clone
-ran every sign-off check and every project check that CI runs, and
-`make check-model`, `check-tile`, `check-top` and `check-early` passed in the
-same clone afterwards; `make ci` itself was not run again on that commit.
+CI last passed on commit 1f0da1d, in 3,569 s, over the 30-minute aim,
+because the top's mutant check needs the machine alone. Commit 28ec674 added
+the `release` target and nothing that CI runs; CI on the release commit runs
+when it lands.
 
 `build/` is made by the flow. It may be a link to a folder elsewhere.
 
