@@ -215,7 +215,8 @@ cannot catch the packet that asked for it.
 - A read of any address while an access is still under way sets busy and is
   not started.
 - Any write packet that names the node discards the hold, even one
-  answered busy. So does a reset of either domain.
+  answered busy. So does a core reset. A ring reset keeps the hold and the
+  result of a read that had reached the core (section 7.3).
 
 A host that polls a register therefore sees a new value at every second
 read of it.
@@ -238,6 +239,10 @@ header, and the host must send nothing for 8 ``ring_clk`` cycles after the
 release. A node counts the cycle before its first active edge after the
 reset as a cycle with a valid word, so a word that is already valid at that
 edge is not a header.
+
+A read that reached the core before a ring reset keeps its answer: the node
+fills its hold when the core answers, also during the ring reset, and the
+host's retry after the reset is answered from it (section 7.3).
 
 A host keeps one access open at a time. Read retries and writes from one
 host must not interleave, because each write discards the held read data
@@ -271,14 +276,17 @@ Address          Name                   Acc   Reset    Fields
 0x040 + k        PROB[k], k < 24        RW    0        byte j: probability p(4k+j)
 0x080 + 2s + h   SELECT[s][h]           RW    0        byte j, bits 6:0: source bit of input 4h+j
 0x100 + 4s       SLOT_CFG[s]            RW    0        1:0 protocol, 2 arm, 15:8 mask, 23:16 spacing
-0x101 + 4s       SLOT_CAPTURES[s]       RW    0        15:0, saturating
-0x102 + 4s       SLOT_VIOLATIONS[s]     RW    0        15:0, saturating
-0x103 + 4s       SLOT_DROPS[s]          RW    0        15:0, saturating
+0x101 + 4s       SLOT_CAPTURES[s]       RC    0        15:0, saturating
+0x102 + 4s       SLOT_VIOLATIONS[s]     RC    0        15:0, saturating
+0x103 + 4s       SLOT_DROPS[s]          RC    0        15:0, saturating
 ===============  =====================  ====  =======  ===============================================
 
 Note 1: after reset, generator g holds ``0x9E3779B9 XOR g``. A write of 0
 loads the same value, because the generator would lock at 0. A read returns
 the generator's current state, which advances once per accepted sample.
+
+RC marks a counter that a read clears (section 7). It is written like an RW
+register.
 
 The protocol codes are 0 bus, 1 handshake and 2 pulse. Code 3 acts as bus.
 A select value above 95 selects bit 95. A read of SELECT returns the 7-bit
@@ -299,9 +307,12 @@ Address    Name          Acc   Reset    Fields
 0x000      MERGE_HOLD    RW    1        bit 0: 1 holds the merge (no record leaves a link)
 0x001      LOG_CTRL      RW    0        bit 0: hold a bank, bit 1: the held bank
 0x002      LOG_STATUS    RO    0        8:0 count of bank 0, 24:16 count of bank 1, 31 active bank
-0x003      LOG_LOST      RW    0        records lost from the log, saturating
-0x004      ID            RO    const    0x6A7C_0001
+0x003      LOG_LOST      RC    0        records lost from the log, saturating
+0x004      ID            RO    const    0x6A7C_0002
 =========  ============  ====  =======  ======================================================
+
+RC marks a counter that a read clears (section 7). ID tells the releases
+apart: release 1.0 reads 0x6A7C_0001.
 
 MERGE_HOLD is 1 after every core reset and after every BIST run. The host
 must load the tag table and then write 0 to release the merge.
@@ -374,3 +385,104 @@ bits come from ``clk`` through a two-flop synchronizer on ``jtag_tck``, so
 they follow the test two or three rising edges of ``jtag_tck`` late. The fail
 bits are taken directly, because they change only while a test runs, and
 they are valid once done reads 1.
+
+7. Read and clear
+=================
+
+7.1 Counters
+------------
+
+A read of an RC counter returns its count and clears it in the same access,
+so no count is lost between a read and a clearing write. The RC counters are
+listed in the following table.
+
+=====================  ========  ======  ===============================================
+Counter                Node      Width   Added at one edge
+=====================  ========  ======  ===============================================
+SLOT_CAPTURES[s]       tile      16      1 for a capture
+SLOT_VIOLATIONS[s]     tile      16      1 for a violation record raised
+SLOT_DROPS[s]          tile      16      1 for a record dropped at the pending register
+LOG_LOST               top       32      the losses summed two edges earlier, up to 256
+                                         at a bank move and 512 at the end of a BIST run
+=====================  ========  ======  ===============================================
+
+FIFO_DROPS is not an RC counter, because the overflow record reports and
+clears it. SAMPLES keeps running, and a read of it clears nothing.
+
+7.2 The clearing cycle
+----------------------
+
+The clear acts in the ``clk`` cycle whose value a read returns (section 3.5):
+in a tile the cycle of the access pulse, at the top the cycle after it. At
+the edge that ends that cycle the outcome is as listed in the following
+table, where C is the count held in the cycle and A the addition of that
+edge.
+
+=========================================  ===================  ======================
+Case at the clearing edge                  Read returns         Counter afterwards
+=========================================  ===================  ======================
+no addition                                C                    0
+an addition A (tile: 1)                    C                    A
+saturated (tile 0xFFFF, top 0xFFFF_FFFF)   all ones             A, or 0 without one
+LOG_LOST: a bank move adds up to 256       C                    A
+LOG_LOST: the end of a BIST run adds the   C                    A
+unread records of both banks
+=========================================  ===================  ======================
+
+A read therefore returns all ones of the counter's width exactly when the
+counter had saturated, and every count added after the clearing edge is
+returned by the next read. A ring write cannot meet a clear in the same
+cycle, because a node has one access open at a time. A write of an RC
+counter sets it as in release 1.0, and the next read returns the written
+value plus what was added after it. A read of any other address clears
+nothing. Counters of other slots, and of the other counters of the same
+slot, are not touched by the clear.
+
+7.3 Resets and the held answer
+------------------------------
+
+Once the core has taken the read, the count exists only in the answer. The
+answer crosses into ``ring_clk`` and waits in the node's hold for the host's
+retry (section 3.3). The outcome of each reset during a read of an RC counter
+is listed in the following table.
+
+=========================================  ==========================================================
+Reset and time                             Outcome
+=========================================  ==========================================================
+``rst_n``, before the core takes the read  No clear. The first pass or retry is answered busy, and the
+                                           counter is cleared by the reset itself.
+``rst_n``, after the core takes the read   The hold is discarded and the count is lost, as the reset
+                                           clears every counter in any case.
+``ring_rst_n``, before the first pass      Nothing starts. The counter keeps counting.
+reaches the node
+``ring_rst_n``, after the first pass has   The read is made once. The node fills its hold when the
+started the read                           answer arrives, also while the ring is in reset, and the
+                                           host's first packet to the node after the reset, the retry,
+                                           is answered from the hold with done.
+``ring_rst_n``, while the answering        The hold was given up when the retry's header passed the
+packet travels from the node to            node, so the count is lost with no sign. This window is
+``ring_out``                               about ten ``ring_clk`` cycles: the stages after the node and
+                                           the two data words.
+both resets together                       As ``rst_n`` alone. The counters and the hold are cleared.
+=========================================  ==========================================================
+
+A count is lost outside a reset only when the host breaks the rule of one
+open access (section 3.4): a read of another address or a write to the node
+while an answer is held discards the hold, and the count in it.
+
+7.4 Differences from release 1.0
+--------------------------------
+
+The differences are listed in the following table. Every other behaviour,
+the ring framing, the two passes of a read and their length included, is
+the same in both releases.
+
+=========================================  ==============================  ==============================
+Item                                       Release 1.0                     Release 1.1
+=========================================  ==============================  ==============================
+read of an RC counter                      returns the count               returns the count and clears it
+RC counters' access                        RW                              RC, written as before
+ID                                         0x6A7C_0001                     0x6A7C_0002
+hold and result flag at a ring reset       cleared                         kept
+retry after a ring reset                   starts a new read               answered from the hold
+=========================================  ==============================  ==============================

@@ -571,3 +571,56 @@ Routed                      at most 75%   70% + 3.8 points of tree and repair
                                           + 1.2 points of ECO room
 ==========================  ============  ===================================
 
+
+9. Release 1.1
+==============
+
+9.1 Read-and-clear counters
+---------------------------
+
+Release 1.1 makes a ring read of an event counter return the count and clear
+the counter in the same access (interface section 7). The counters are
+SLOT_CAPTURES, SLOT_VIOLATIONS and SLOT_DROPS of every slot of every tile and
+LOG_LOST at the top. ID reads 0x6A7C_0002. FIFO_DROPS, SAMPLES and every other
+register behave as in release 1.0, and so do the ring framing, the two passes
+of a read and their length.
+
+In a tile the read decode is the write decode of the counter's address ANDed
+with a read at the access pulse, and the clear is one gate at each counter
+bit and one term in the counter bank's gate enable. Bit 0 takes the
+increment of the clearing edge and the other bits take 0. The synchronized
+reset keeps its priority over the clear.
+
+At the top the clear of LOG_LOST acts in the cycle after the access pulse,
+whose value the read returns. It is decoded from the access fields that the
+node holds for the whole access and from the registered access state, so it
+adds no logic ahead of the counter's carry-select path. The plan's registered
+read decode would have added a register outside the frozen scan chains and
+clock tree (review table, E5). The clear keeps the addition of its edge,
+which reaches only the low 11 bits.
+
+9.2 Held answer across a ring reset
+-----------------------------------
+
+Each node's hold and its result flag are cleared by a core reset, a read of
+another address and a write to the node, and no longer by a ring reset.
+While the ring is in reset the node decodes no packet, so the two flags then
+follow only the arriving answer and the core reset. The one remaining window
+in which a taken count is lost is a ring reset while the answering packet
+travels from the node to ``ring_out`` (interface 7.3).
+
+9.3 Implementation as an ECO
+----------------------------
+
+The RTL and flow of release 1.0 are kept, so that make rebuilds the 1.0
+databases unchanged. The change is a patch that make applies to a copy of
+the RTL, the benches and the model. Each level's ECO stage starts from that
+level's routed 1.0 database. It finds the counter registers, their bank
+gates and the node's flags by their kept names. The increment nets and the
+address decodes of the routed netlist have no kept names, so they are found
+by simulating the released netlist on random register states. The stage
+adds the gates, repairs only new and newly loaded nets, legalizes the new
+cells among the locked released ones, and reroutes the nets whose pins
+changed. The sign-off's equivalence and RTL checks prove each edited netlist
+against the patched RTL. The 1.0 layouts hold no spare cells, so the change
+is made in the base layers and is not metal-only.
