@@ -69,6 +69,50 @@ check-early:
 	$(SIGNOFF) run signoff/gavial_cdc.toml --early $(call early_input,$(TOP_BUILD)) --out $(SIGNOFF_OUT)/gavial_cdc.early
 
 # ---------------------------------------------------------------------------
+# Release 1.1 levels
+# ---------------------------------------------------------------------------
+
+.PHONY: check-release-1-0 check-design-eco check-layout-eco check-equiv-eco check-scan-eco \
+        check-reset-x-eco check-cells-eco
+
+# The rebuilt 1.0 layouts against the fingerprints of the release
+check-release-1-0:
+	$(PYTHON) scripts/release_same.py --record runs/release_1_0.sha256
+
+check-design-eco: $(ECO_SRC)/applied.stamp
+	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc_eco
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
+
+check-layout-eco:
+	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/gv_tile_eco.layout
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/gavial_cdc_eco.layout
+
+# The project's own checks, pointed at the edited netlists. The scan chains
+# and synchronizers are those of the release databases, which the edit keeps.
+check-equiv-eco:
+	@failed=""; \
+	$(MAKE) --no-print-directory check-equiv-tile EQUIV_OUT=$(BUILD)/equiv_eco EQUIV_DESIGN=designs/gv_tile_eco.json \
+	  EQUIV_TILE_NETLIST=$(TILE_ECO)/final.v || failed="$$failed gv_tile_eco"; \
+	$(MAKE) --no-print-directory check-equiv-top EQUIV_OUT=$(BUILD)/equiv_eco EQUIV_DESIGN=designs/gavial_cdc_eco.json \
+	  EQUIV_TOP_NETLIST=$(TOP_ECO)/final.v || failed="$$failed gavial_cdc_eco"; \
+	if [ -n "$$failed" ]; then echo "equivalence failed:$$failed"; exit 1; fi
+
+ECO_SIM = NETLIST_SIM=$(BUILD)/netlist_sim_eco SIM_TILE_NETLIST=$(TILE_ECO)/final.v SIM_TOP_NETLIST=$(TOP_ECO)/final.v \
+          SIM_TILE_CHAINS=$(TILE)/place_chains.txt SIM_TOP_CHAINS=$(TOP)/place_chains.txt SIM_RTL="$(ECO_TILE_RTL)"
+
+check-scan-eco:
+	$(MAKE) --no-print-directory check-scan $(ECO_SIM)
+
+check-reset-x-eco:
+	$(MAKE) --no-print-directory check-reset-x $(ECO_SIM)
+
+check-cells-eco:
+	$(PYTHON) scripts/check_cells.py --tile-netlist $(TILE_ECO)/final.v --tile-def $(TILE_ECO)/final.def \
+	  --tile-lef $(TILE_ECO)/gv_tile.lef --top-netlist $(TOP_ECO)/final.v --top-def $(TOP_ECO)/final.def \
+	  --sram-lef $(TOP_SRAM_LEF) --cell-lefs $(FLOW_HOME)/platforms/asap7/lef
+
+# ---------------------------------------------------------------------------
 # Reference model
 # ---------------------------------------------------------------------------
 
@@ -88,17 +132,20 @@ define newline
 
 endef
 CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
+CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-cells-eco check-scan-eco check-reset-x-eco
 
 # The source checks run before the layout. Side by side, the top's mutant
 # check (a bench build of up to 17 GB and a proof of about 12 GB) and the
 # layout checks ran out of the machine's 48 GB.
 ci:
 	$(MAKE) check-model
+	$(MAKE) check-model-eco
 	$(MAKE) -j1 ci-design
 	$(MAKE) -j1 ci-layout
 
 ci-design:
 	$(MAKE) -j1 check-design
+	$(MAKE) -j1 check-design-eco
 
 ci-layout:
 	$(MAKE) -j1 tile
@@ -108,6 +155,9 @@ ci-layout:
 	$(MAKE) -j1 check-early
 	$(MAKE) -j1 check-layout
 	$(foreach check,$(CI_PROJECT_CHECKS),$(call gated,$(check))$(newline))
+	$(MAKE) -j1 eco-tile eco-top
+	$(MAKE) -j1 check-layout-eco
+	$(foreach check,$(CI_PROJECT_CHECKS_ECO),$(call gated,$(check))$(newline))
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -137,7 +187,38 @@ SIGNOFF_RUN_OPTIONS ?= --record
 # run keeps to two checks at a time.
 SIGNOFF_TOP_JOBS ?= 2
 
+# Release 1.1: the 1.0 databases are rebuilt and shown equal to the
+# release, then edited, and the two 1.1 levels are signed off with the
+# project's checks that have been pointed at them.
+PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-scan-eco check-reset-x-eco check-cells-eco
+
+.PHONY: signoff-1-0 release-1-0 project-checks-eco
+
 signoff:
+	$(MAKE) top
+	@failed=""; \
+	$(MAKE) --no-print-directory check-release-1-0 || failed="$$failed check-release-1-0"; \
+	$(MAKE) --no-print-directory eco-tile eco-top || failed="$$failed eco"; \
+	$(SIGNOFF) run signoff/gv_tile_eco.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile_eco"; \
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc_eco"; \
+	$(MAKE) --no-print-directory project-checks-eco || failed="$$failed project-checks-eco"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+
+project-checks-eco:
+	@failed=""; \
+	for check in $(PROJECT_CHECKS_ECO); do \
+	  $(PYTHON) scripts/pending_gate.py $$check -- $(MAKE) --no-print-directory -j1 $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
+	echo "project checks passed: $(PROJECT_CHECKS_ECO)"
+
+# Release 1.1: the same sequence with the release bars in place of --record.
+release:
+	$(MAKE) signoff SIGNOFF_RUN_OPTIONS=--release
+
+# Release 1.0 signed off again: both levels rebuilt from rtl/ and flow/ as
+# released, their whole runs and every project check.
+signoff-1-0:
 	$(MAKE) top
 	@failed=""; \
 	$(SIGNOFF) run signoff/gv_tile.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile"; \
@@ -145,8 +226,5 @@ signoff:
 	$(MAKE) --no-print-directory project-checks || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
-# The release: the same sequence with the release bars in place of --record.
-# Nothing may be open, and the record check compares each level's figures
-# with the committed runs/signoff.csv, which this run leaves unchanged.
-release:
-	$(MAKE) signoff SIGNOFF_RUN_OPTIONS=--release
+release-1-0:
+	$(MAKE) signoff-1-0 SIGNOFF_RUN_OPTIONS=--release

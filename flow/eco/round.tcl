@@ -91,34 +91,23 @@ proc eco_finish {stage fill_cells physical_cells} {
   global_connect
   check_placement -verbose
 
-  save_stage $stage
-  write_def $::out_dir/final.def
-  write_verilog -remove_cells $physical_cells $::out_dir/final.v
+  eco_write $stage $physical_cells
 
-  # Router violations
-  set violations 0
-  if {[file exists $::out_dir/eco_drc.rpt]} {
-    set channel [open $::out_dir/eco_drc.rpt r]
-    while {[gets $channel line] >= 0} {
-      if {[string match "*violation type*" $line]} {
-        incr violations
-      }
-    }
-    close $channel
-  }
-  set channel [open $::out_dir/route_violations.rpt w]
-  puts $channel "router violations $violations"
-  close $channel
-  puts "router violations: $violations"
+  eco_count_violations $::out_dir/eco_drc.rpt
 
-  eco_record $::out_dir/eco_edit.rpt
-
-  # Extraction and the edit's timing, against the released figures
+  # Extraction, and a round of sizing on the extracted wires where the new
+  # gates made a released path late
   global kit
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit(rcx_rules)
-  write_spef $::out_dir/$stage.spef
-  read_spef $::out_dir/$stage.spef
+  read_spef_from_extraction $stage
+  write_slack_summary $::out_dir/eco_slack_routed.rpt routed $::eco_corners
+  if {[worst_slack -max] < 0} {
+    eco_size_round $stage $fill_cells $physical_cells
+    extract_parasitics -ext_model_file $kit(rcx_rules)
+    read_spef_from_extraction $stage
+  }
+  eco_record $::out_dir/eco_edit.rpt
   report_design_area
   write_slack_summary $::out_dir/eco_slack.rpt eco $::eco_corners
   report_checks -path_delay max -scenes [lindex $::eco_corners 0] -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::out_dir/eco_setup.rpt
@@ -171,4 +160,83 @@ proc eco_record {file} {
   }
   close $channel
   puts "eco: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, [dict size $::eco_touched] nets touched"
+}
+
+proc eco_write {stage physical_cells} {
+  save_stage $stage
+  write_def $::out_dir/final.def
+  write_verilog -remove_cells $physical_cells $::out_dir/final.v
+}
+
+proc read_spef_from_extraction {stage} {
+  write_spef $::out_dir/$stage.spef
+  read_spef $::out_dir/$stage.spef
+}
+
+# Sizing alone, no buffers and no moves, on the late paths. Only the sized
+# cells are legalized again, and only their nets are rerouted.
+proc eco_size_round {stage fill_cells physical_cells} {
+  global route
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 2 -skip_buffering -skip_buffer_removal -skip_remap -skip_pin_swap -skip_cell_moves -skip_last_gasp
+
+  set sized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend sized $inst
+    }
+  }
+  puts "eco: sizing round changed [llength $sized] cells"
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[lsearch -exact $sized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        eco_touch $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out_dir/eco_size_drc.rpt -verbose 1
+  eco_count_violations $::out_dir/eco_size_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  eco_write $stage $physical_cells
+}
+
+# Router violations of the last detailed route
+proc eco_count_violations {report} {
+  set violations 0
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  set channel [open $::out_dir/route_violations.rpt w]
+  puts $channel "router violations $violations"
+  close $channel
+  puts "router violations: $violations"
 }
