@@ -1,0 +1,123 @@
+..
+   ---------------------------------------------------------------------------
+   eco.rst    Release 1.1 ECO runs of both levels
+   ---------------------------------------------------------------------------
+
+======================
+Release 1.1 ECO record
+======================
+
+1. What was run
+===============
+
+The runs below were made in the working tree of commit c3430fd and its
+successors up to the commit that adds this record, with ``THREADS=8``. The
+1.0 databases were rebuilt by ``make top`` from an empty ``build/``, and
+``make eco-tile eco-top`` then ran the ECO stages on them. A clean clone of
+6f01445 rebuilt the same seven 1.0 files that ``runs/release_1_0.sha256``
+lists (``make check-release-1-0``: PASS).
+
+2. Tile
+=======
+
+The tile's stage (``flow/eco/tile.tcl``) found 36 counters of 16 bits, their
+24 bank gates and the node's hold and result flags by name. The increment of
+each counter, its address decode in the write path and a local branch of the
+synchronized reset have no kept names. ``find_terms.py`` found them for all
+36 counters by simulating the released netlist on 2,048 random register
+states: a single net for 24 increments, an AND of two nets for 11, and a net
+ANDed with an OR of three for one.
+
+The first edit put the read decode at the ring node, with one AND5 for each
+slot's address. Its repair added 688 buffers to the decode nets that cross the
+tile (1,413 cells, setup -8.9 ps). Taking the write path's own address
+decode of each counter cut that to 1,131 cells and +2.6 ps, but the repair
+also buffered released nets and put a hold buffer on the ``smp_ready`` path,
+which made the tile's ``smp_ready`` arc 24 ps slower and the top's port
+path -33.7 ps. The repair now holds every released cell and net, and the
+reset is taken from a local branch of its tree, which left 810 cells and
+-17.1 ps on the violation counters' carry paths:
+
+::
+
+   u_gather.g_slot[9].inputs[8]  ->  g_slot[0].u_slot.violations[14]   -17.1 ps at SS
+   ... g_slot[0].u_slot._664_/Y (AO32x1)   36.4   925.4
+   ... eco_0029_and2x2/Y (AND2x2)          25.3   950.7   (the clear gate)
+
+These paths had 8 to 12 ps in release 1.0, and the clear gate costs 25 to
+45 ps. A sizing round on the extracted wires (no buffers, no moves of
+unsized cells) then sized up 56 released cells on them, and closed setup.
+
+=====================================  ===============  ===============
+Figure (flow timing, tile alone)       Release 1.0      Release 1.1 ECO
+=====================================  ===============  ===============
+Setup WNS at SS                        +9.4 ps          +1.1 ps
+Hold WNS at FF                         +9.3 ps          +9.4 ps
+Utilization                            70% (6,113 um2)  71% (6,184 um2)
+Cells added                            --               812
+Cells removed                          --               0
+Cells resized                          --               56
+Cells moved                            --               7
+Nets rerouted (touched by the edit)    --               1,619
+Router violations                      0                0
+=====================================  ===============  ===============
+
+Six of the seven moved cells are among the 56 sized up. The seventh,
+``hold4275``, a hold buffer of the release, was moved by the legalizer to
+make room for a sized neighbour. No cell was removed, because no gate is
+replaced. The list of moved and sized cells is ``eco_edit.rpt`` in the
+stage's folder.
+
+The nets rerouted are bounded by the edit: each new cell's output net, each
+counter bit's D net and bank-gate enable that the edit split, each net that
+gained a new load (increments, decodes, reset branches, node registers),
+and the nets of the sized cells.
+
+3. Top
+======
+
+The top's stage (``flow/eco/top.tcl``) clears LOG_LOST from a decode of the
+held access fields (review table E5), keeps the clearing edge's addition in
+the low 11 bits, turns bits 1:0 of an ID read from 01 into 10 at the node's
+answer register, and keeps the node's hold and result flag through a ring
+reset. It times the tiles by the 1.1 tile's views.
+
+=====================================  ===============  ===============
+Figure (flow timing, top)              Release 1.0      Release 1.1 ECO
+=====================================  ===============  ===============
+Setup WNS at SS                        +14.4 ps         +0.8 ps
+Hold WNS at FF                         +10.3 ps         +10.3 ps
+Cells added                            --               84
+Cells removed, moved, resized          --               0, 0, 0
+Nets rerouted (touched by the edit)    --               149
+Router violations                      0                0
+=====================================  ===============  ===============
+
+The worst setup path of the ECO top is the new ID term into the answer
+register, from ``u_ring_node.access_address[3]`` (+0.8 ps), ahead of the
+LOG_LOST increment paths (+2.2 ps).
+
+4. Checks on the edited levels
+==============================
+
+``make project-checks-eco`` passed every check that it runs:
+
+- ``check-release-1-0``: the rebuilt 1.0 files equal the release.
+- ``check-equiv-eco``: the edited tile netlist is equivalent to the patched
+  RTL (644 points, 91 s), and so is the edited top (1,470 points, tiles at
+  their pins).
+- ``check-scan-eco``: 6 and 43 chains shift on the edited netlists.
+- ``check-reset-x-eco``: no control output is unknown after reset.
+- ``check-cells-eco``: gated flop and SLVT shares.
+
+The sign-off command's lock, design, frozen, equiv and rtl checks passed on
+an earlier tile edit of the same logic (before the sizing round), and its
+logic, timing, layout and decks groups were started on the final one.
+
+5. Not run
+==========
+
+The whole sign-off runs of the two ECO levels, and the project's routed
+floorplan, power, SRAM idle, flat timing and drop map checks on them, were
+not run here. The benches of the patch were being completed while these
+runs were made.

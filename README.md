@@ -14,8 +14,19 @@ ring.
 
 ## Status
 
-**Release 1.0, signed off at both levels.** `make release` in a clean clone
-of commit 28ec674, with `build/` empty, rebuilt both levels from RTL, gave
+**Release 1.1, in progress and not signed off.** Release 1.1 makes a ring
+read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
+LOG_LOST) return its count and clear it in the same access, keeps a node's
+held answer across a ring reset, and changes ID to 0x6A7C_0002
+(`doc/interface.rst`, section 7). It is made as an ECO on the routed 1.0
+databases: `rtl/`, `tb/` and `flow/` stay as released, `eco/release_1_1.patch`
+is applied by make to a copy of the sources, and `flow/eco/` edits each
+level's routed database. The 1.0 layouts hold no spare cells, so the change
+is made in the base layers and is not metal-only. Its record is
+`runs/eco.rst`, and its status is in the 1.1 tables below.
+
+**Release 1.0, signed off at both levels.** `make release` (now named
+`make release-1-0`) in a clean clone of commit 28ec674, with `build/` empty, rebuilt both levels from RTL, gave
 SIGNOFF PASS in the release run (`--release`) of the tile
 (`runs/release_gv_tile.txt`) and of the top (`runs/release_gavial_cdc.txt`),
 each record check finding the figures of `runs/signoff.csv`, and every
@@ -28,7 +39,28 @@ The open items are listed below.
 it, with its failing test named in its commit (f4cbbe9): the merge is held
 in the BIST finish cycle.
 
-## Targets and results
+## Release 1.1 targets and results
+
+The figures come from the ECO stages of `make eco-tile eco-top` and from
+`make project-checks-eco`, run on the tree of the commit that adds
+`runs/eco.rst` (record in that file). They are the flow's own timing of the
+edited layouts, not a sign-off run's, except where a check is named.
+
+| Target                                       | Limit or goal    | Tile (gv_tile_eco)    | Top (gavial_cdc_eco)   |
+|----------------------------------------------|------------------|-----------------------|------------------------|
+| Setup at SS, 0.680 ns (flow timing)          | slack >= 0       | +1.1 ps               | +0.8 ps                |
+| Hold at FF (flow timing)                     | slack >= 0       | +9.4 ps               | +10.3 ps               |
+| Cells added                                  | <= 900 / <= 100  | 812                   | 84                     |
+| Cells removed                                | 0 (no gate replaced) | 0                 | 0                      |
+| Released cells moved (all sized but one)     | legal placement only | 7 (56 sized)      | 0                      |
+| Router violations                            | 0                | 0                     | 0                      |
+| Frozen pins, pin order, outline, clock tree  | unchanged        | pass (sign-off frozen)| not run                |
+| Equivalence with the patched RTL             | proved           | proved (eqcheck; sign-off equiv and rtl on an earlier edit) | proved (eqcheck) |
+| 1.0 rebuild equal to the release             | equal            | DEF, netlist, LEF equal; GDS apart from dates | DEF, netlist equal; GDS apart from dates |
+| Scan shift, reset from X on edited netlists  | pass             | pass                  | pass                   |
+| Whole sign-off run                           | SIGNOFF PASS     | not run               | not run                |
+
+## Release 1.0 targets and results
 
 Figures come from `make signoff` in a clean clone of commit b92c8a3 (whole
 sign-off runs of `signoff/gv_tile.toml` and `signoff/gavial_cdc.toml`, then
@@ -73,6 +105,41 @@ the top's run from netlist activity, `runs/closure.rst`). The top counts each
 tile at that power and each SRAM at 2.5 mW.
 
 ## What is closed and what is open
+
+Release 1.1, closed:
+- The specification of the change and how 1.0 differs (`doc/interface.rst`
+  section 7, `doc/spec.rst` section 9) and its review table (E1 to E5 in
+  `doc/design_review.rst`).
+- The patch in `eco/` with the RTL and the model (55 unit tests, 12 of them
+  new), applied by make to a copy under `build/eco/src`.
+- ECO stages of both levels on the routed 1.0 databases, within the cell
+  goals, with no router violation and positive flow timing at SS and FF.
+- The edited netlists proved equivalent to the patched RTL by the project's
+  equivalence check, and scan and reset simulations passing on them.
+- `make signoff` rebuilds 1.0 and checks it against the release
+  fingerprints (`runs/release_1_0.sha256`), then runs the ECO stages, the
+  1.1 sign-off runs and the project's checks on the 1.1 levels;
+  `make signoff-1-0` re-signs 1.0.
+- CI runs the ECO stages and the 1.1 levels' design, bench, coverage,
+  mutant, layout and frozen checks.
+
+Release 1.1, open:
+- No whole sign-off run of either 1.1 level has been made, so 1.1 is not
+  signed off, and no release run, release record or tag exists for it.
+- The 1.1 benches in the patch (read-and-clear cases, ring resets at every
+  ring_clk edge of a read-and-clear, clears at a bank move and at the end
+  of BIST, ID) and the closing of the 1.0 bench weaknesses, as listed in
+  `signoff/pending`.
+- The routed floorplan, power, SRAM idle, flat timing and drop map checks
+  are not yet pointed at the 1.1 levels.
+- `make views` builds 1.0 views only, functional mode only. Views of the
+  1.1 levels and scan shift views are open.
+- The time of `make signoff` and of CI has not been measured on 1.1, and
+  CI was about an hour on 1.0 against its 30-minute aim.
+- The setup margins of the edited levels are thin (+1.1 and +0.8 ps in the
+  flow's timing).
+
+Release 1.0:
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
@@ -151,12 +218,15 @@ supplies, unrouted nets, router violations and slack, each failing unless
 to the RTL, the cell-mix and routed floorplan checks, and the scan and
 reset simulations of the routed netlists.
 
-`make signoff`, outside CI, builds both levels, runs the whole sign-off of
-the tile and then of the top (two checks at a time, for memory) with
-`--record`, and then every project check, including netlist power, flat
-timing and the drop map. `make release` runs the same sequence with
-`--release` in place of `--record`: nothing may be open, and each level's
-figures are compared with the committed `runs/signoff.csv`.
+`make signoff`, outside CI, builds both 1.0 levels from `rtl/` and `flow/`,
+checks them against the release fingerprints, applies the 1.1 patch and
+ECO stages, runs the whole sign-off of the 1.1 tile and then of the 1.1 top
+(two checks at a time, for memory) with `--record`, and then the project's
+checks on the 1.1 levels. `make release` runs the same sequence with
+`--release` in place of `--record`. `make signoff-1-0` and
+`make release-1-0` run the 1.0 sequence: the whole sign-off of both 1.0
+levels and every project check, including netlist power, flat timing and
+the drop map.
 
 | Target               | Result                                                     |
 |----------------------|------------------------------------------------------------|
@@ -175,8 +245,15 @@ figures are compared with the committed `runs/signoff.csv`.
 | `make check-sram-idle` | no SRAM enable in the idle window                        |
 | `make check-flat-timing` | both levels timed flat at SS and FF                    |
 | `make check-ir-map`  | drop map at 1.25 x full load                               |
-| `make signoff`       | all of the above and the whole sign-off of both levels     |
-| `make release`       | `make signoff` with the release bars, records unchanged    |
+| `make eco-sources`   | the 1.1 patch applied to a copy under `build/eco/src`      |
+| `make eco-tile`      | the tile ECO on the routed 1.0 tile, in `build/gv_tile_eco/` |
+| `make eco-top`       | the top ECO on the routed 1.0 top, in `build/gavial_cdc_eco/` |
+| `make check-release-1-0` | rebuilt 1.0 layouts against the release fingerprints   |
+| `make project-checks-eco` | the project's checks that run on the 1.1 levels       |
+| `make signoff`       | 1.0 rebuild and check, ECO, whole sign-off of the 1.1 levels |
+| `make release`       | `make signoff` with the release bars                       |
+| `make signoff-1-0`   | all of the 1.0 checks and the whole sign-off of both 1.0 levels |
+| `make release-1-0`   | `make signoff-1-0` with the release bars, records unchanged |
 | `make views`         | hand-off views of both levels and their check              |
 | `make doc-images`    | layout pictures and drop maps in `doc/images`              |
 
@@ -197,6 +274,8 @@ when it lands.
 | `tests/cases/` | generated tile cases                                      |
 | `constraints/` | SDC per level and mode                                    |
 | `flow/`        | floorplan, grid, scan, placement, tree and routing scripts |
+| `flow/eco/`    | release 1.1 ECO stages on the routed 1.0 databases        |
+| `eco/`         | release 1.1 patch of the RTL, benches and model           |
 | `tools/`       | tool names, the synthesis script and hooks                |
 | `signoff/`     | sign-off configuration, locked limits and pending list    |
 | `scripts/`     | the project's own checks                                  |
