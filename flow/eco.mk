@@ -164,3 +164,109 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TILE_ECO)/final.gds $(TILE_ECO)/gv_
 $(TOP_ECO)/final.png: $(TOP_ECO)/final.def flow/top/image.tcl
 	$(TOP_ECO_ENV) TOP_IMAGE_DEF=$(TOP_ECO)/final.def TOP_IMAGE=$@ \
 	  $(call run_view,flow/top/image.tcl,$(TOP_ECO)/final_image.log)
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the 1.1 levels, both modes
+# ---------------------------------------------------------------------------
+
+# Each mode's views are written by the level's own view script in a folder
+# of that mode, which links the edited database and parasitics, so that the
+# script reads that mode's constraints and, at the top, the tile's views of
+# the same mode.
+VIEW_MODES       := func shift
+VIEWS            := $(BUILD)/views
+TILE_HANDOFF_ECO := $(VIEWS)/gv_tile/gv_tile.gds $(VIEWS)/gv_tile/gv_tile.lef $(VIEWS)/gv_tile/gv_tile.v \
+                    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gv_tile/gv_tile_$(mode)_$(corner).lib)) \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gv_tile/gv_tile_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEWS)/gv_tile/gv_tile_$(mode).sdc)
+TOP_HANDOFF_ECO  := $(VIEWS)/gavial_cdc/gavial_cdc.gds $(VIEWS)/gavial_cdc/gavial_cdc.lef $(VIEWS)/gavial_cdc/gavial_cdc.v \
+                    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gavial_cdc/gavial_cdc_$(mode)_$(corner).lib \
+                      $(VIEWS)/gavial_cdc/gavial_cdc_$(mode)_$(corner)_reference.rpt)) \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gavial_cdc/gavial_cdc_$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),$(VIEWS)/gavial_cdc/gavial_cdc_$(mode).sdc)
+
+.PHONY: views views-eco check-views-eco
+
+views:
+	@$(MAKE) --no-print-directory eco-tile eco-top
+	@$(MAKE) --no-print-directory views-eco check-views-eco
+
+views-eco: $(TILE_HANDOFF_ECO) $(TOP_HANDOFF_ECO)
+
+# Mode folders with links to the edited databases
+$(TILE_ECO)/mode_%/route.odb: $(TILE_ECO)/route.odb $(TILE_ECO)/route.spef
+	@mkdir -p $(@D)
+	ln -sf ../route.odb $(@D)/route.odb
+	ln -sf ../route.spef $(@D)/route.spef
+
+$(TOP_ECO)/mode_%/final.odb: $(TOP_ECO)/final.odb $(TOP_ECO)/final.spef
+	@mkdir -p $(@D)
+	ln -sf ../final.odb $(@D)/final.odb
+	ln -sf ../final.spef $(@D)/final.spef
+
+# Tile: one corner of one mode a session
+define tile_mode_views
+$(TILE_ECO)/mode_$(1)/gv_tile_$(2).lib: $(TILE_ECO)/mode_$(1)/route.odb constraints/gv_tile_$(1).sdc flow/tile/views.tcl
+	$(TILE_ECO_ENV) FLOW_OUT=$(TILE_ECO)/mode_$(1) FLOW_SDC=constraints/gv_tile_$(1).sdc VIEW_STAGE=route VIEW_CORNER=$(2) \
+	  $(call run_pnr,flow/tile/views.tcl,$(TILE_ECO)/mode_$(1)/views_$(2).log)
+
+$(VIEWS)/gv_tile/gv_tile_$(1)_$(2).lib: $(TILE_ECO)/mode_$(1)/gv_tile_$(2).lib
+	$$(copy_view)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call tile_mode_views,$(mode),$(corner)))))
+
+# Top: one corner of one mode a session, with the tile's views of that mode
+define top_mode_views
+$(TOP_ECO)/mode_$(1)/views/gavial_cdc_$(2).lib $(TOP_ECO)/mode_$(1)/views/gavial_cdc_$(2)_reference.rpt &: \
+    $(TOP_ECO)/mode_$(1)/final.odb $(TILE_ECO)/mode_$(1)/gv_tile_$(2).lib constraints/gavial_cdc_$(1).sdc flow/top/views.tcl $(TOP_SCRIPTS)
+	$(TOP_ECO_ENV) FLOW_OUT=$(TOP_ECO)/mode_$(1) FLOW_SDC=constraints/gavial_cdc_$(1).sdc VIEW_CORNER=$(2) \
+	  TOP_TILE_LIB_$(2)=$(TILE_ECO)/mode_$(1)/gv_tile_$(2).lib \
+	  $(call run_pnr,flow/top/views.tcl,$(TOP_ECO)/mode_$(1)/views_$(2).log)
+
+$(VIEWS)/gavial_cdc/gavial_cdc_$(1)_$(2).lib: $(TOP_ECO)/mode_$(1)/views/gavial_cdc_$(2).lib
+	$$(copy_view)
+
+$(VIEWS)/gavial_cdc/gavial_cdc_$(1)_$(2)_reference.rpt: $(TOP_ECO)/mode_$(1)/views/gavial_cdc_$(2)_reference.rpt
+	$$(copy_view)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_mode_views,$(mode),$(corner)))))
+
+# Copies under the hand-off names. The abstracts are the same in both
+# modes, and the kit's one extraction serves every corner.
+$(TILE_ECO)/mode_func/gv_tile.lef: $(TILE_ECO)/mode_func/gv_tile_SS.lib
+$(TOP_ECO)/mode_func/views/gavial_cdc.lef: $(TOP_ECO)/mode_func/views/gavial_cdc_SS.lib
+
+$(VIEWS)/gv_tile/gv_tile.lef: $(TILE_ECO)/mode_func/gv_tile.lef
+	$(copy_view)
+$(VIEWS)/gv_tile/gv_tile.gds: $(TILE_ECO)/final.gds
+	$(copy_view)
+$(VIEWS)/gv_tile/gv_tile.v: $(TILE_ECO)/final.v
+	$(copy_view)
+$(VIEWS)/gv_tile/gv_tile_%.spef: $(TILE_ECO)/route.spef
+	$(copy_view)
+$(VIEWS)/gv_tile/%.sdc: constraints/%.sdc
+	$(copy_view)
+$(VIEWS)/gavial_cdc/gavial_cdc.lef: $(TOP_ECO)/mode_func/views/gavial_cdc.lef
+	$(copy_view)
+$(VIEWS)/gavial_cdc/gavial_cdc.gds: $(TOP_ECO)/final.gds
+	$(copy_view)
+$(VIEWS)/gavial_cdc/gavial_cdc.v: $(TOP_ECO)/final.v
+	$(copy_view)
+$(VIEWS)/gavial_cdc/gavial_cdc_%.spef: $(TOP_ECO)/final.spef
+	$(copy_view)
+$(VIEWS)/gavial_cdc/%.sdc: constraints/%.sdc
+	$(copy_view)
+
+# Each mode's top views against the port budgets of that mode. The ports of
+# 1.1 are those of 1.0, so the released design file names them.
+check-views-eco: $(foreach mode,$(VIEW_MODES),$(VIEWS)/gavial_cdc/check_$(mode).rpt)
+
+$(VIEWS)/gavial_cdc/check_%.rpt: scripts/check_views.py $(VIEWS)/gavial_cdc/gavial_cdc.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gavial_cdc/gavial_cdc_%_$(corner).lib $(VIEWS)/gavial_cdc/gavial_cdc_%_$(corner)_reference.rpt)
+	$(PYTHON) scripts/check_views.py --design design.json --limits signoff/gavial_cdc.limits.toml \
+	  --settings $(TOP_SETTINGS) --sdc constraints/gavial_cdc_$*.sdc --lef $(VIEWS)/gavial_cdc/gavial_cdc.lef \
+	  --lib $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(VIEWS)/gavial_cdc/gavial_cdc_$*_$(corner).lib) \
+	  --reference $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(VIEWS)/gavial_cdc/gavial_cdc_$*_$(corner)_reference.rpt) \
+	  --driver-lib $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(call view_driver_lib,$(corner))) \
+	  > $@ || { cat $@; false; }
+	@cat $@

@@ -201,7 +201,7 @@ clean-top:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-.PHONY: views top-views tile-handoff check-views
+.PHONY: views-1-0 top-views tile-handoff check-views
 
 VIEW_CORNERS     := SS TT FF
 TOP_VIEWS_DIR    := $(TOP)/views
@@ -219,7 +219,7 @@ TILE_HANDOFF     := $(TILE_VIEWS_DIR)/gv_tile.gds $(TILE_VIEWS_DIR)/gv_tile.lef 
 
 # Both levels are brought up to date first, as for the top, and the views
 # are made in a second pass.
-views:
+views-1-0:
 	@$(MAKE) --no-print-directory top
 	@$(MAKE) --no-print-directory tile-handoff top-views check-views
 
