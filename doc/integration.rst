@@ -33,6 +33,14 @@ Check      --                                                ``build/gavial_cdc/
                                                              against the port budgets
 =========  ================================================  ========================================================
 
+These are the views of release 1.0 (``make views-1-0``). Release 1.1 is
+delivered by ``make views`` in ``build/views/gv_tile/`` and
+``build/views/gavial_cdc/`` under the same names, with the Liberty of each
+mode and corner named ``LEVEL_MODE_CORNER.lib`` (for example
+``gavial_cdc_shift_SS.lib``) and the clock reference of the top named
+``gavial_cdc_MODE_CORNER_reference.rpt``. Section 8 lists what changes for
+chip integration in release 1.1.
+
 The state of each view, and whether it is signed off, is given in the
 README. The limits of the views are listed in section 7.
 
@@ -280,7 +288,8 @@ are listed in the following table.
 =====  ==================================================================
 Node   Contents
 =====  ==================================================================
-0      top registers, with MERGE_HOLD at 0x000 and ID (0x6A7C_0001) at 0x004
+0      top registers, with MERGE_HOLD at 0x000 and ID at 0x004 (0x6A7C_0001
+       in release 1.0, 0x6A7C_0002 in release 1.1)
 1-8    registers of tiles 0 to 7
 9      tag table
 10     log bank 0
@@ -452,3 +461,32 @@ The following limits apply to the delivered views and their figures:
   the port. The views leave out the path exceptions that name
   ``-through`` or ``-to`` points, so a view may be tighter than the
   constraints. The TT views were written but not checked.
+
+8. Release 1.1
+==============
+
+Release 1.1 keeps the outline, pins, pin order, clock trees and supplies of
+both levels, so the floorplan, the bump map and the top's placement in the
+chip are unchanged. What changes for chip integration is listed in the
+following table.
+
+==============================  ==============================================================
+Item                            Change in release 1.1
+==============================  ==============================================================
+Software                        A ring read of SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS or
+                                LOG_LOST clears the counter. A driver that read a counter and
+                                then wrote 0 must drop the write, or it loses the counts that
+                                arrive in between (interface section 7).
+Software                        ID reads 0x6A7C_0002, so a driver can tell the releases apart.
+Software                        After a ring reset the first packet to a node must retry the
+                                read that was open, which is then answered from the node's
+                                hold.
+Timing views                    Liberty of both modes, ``func`` and ``shift``, at SS, TT and
+                                FF. Scan shift at 100 MHz is timed with the ``shift`` views.
+Layout                          New cells in the base layers of both levels (812 in each tile,
+                                84 at the top), placed in free sites beside the logic they
+                                join. The GDS, netlist and SPEF of both levels are new.
+==============================  ==============================================================
+
+The 1.0 limits of section 7 hold for release 1.1 as well, except that the
+top's timing views now cover the ``shift`` mode.
