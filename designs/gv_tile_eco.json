@@ -63,7 +63,8 @@
       "+test=sweep +access=read",
       "+test=overflow",
       "+test=random",
-      "+test=cases"
+      "+test=cases",
+      "+test=clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,16 +137,16 @@ E1    A netlist difference between the routed tile and  high      The ECO edits 
       a fresh synthesis of the patched RTL is about               kept names of registers and gates, and is proved       and goals (ECO record)
       8,000 cells (scan, tree, hold buffers), so goals            equal to the patched RTL; goals of 900 cells in the
       set from it bound nothing                                   tile and 100 at the top
-E2    SLOT_VIOLATIONS holds 5, the core returns 5 and   medium    Hold and result flag survive a ring reset; the host    tile bench sweep of ring resets over a
-      clears, a ring reset clears the hold, and the               retries the open read first; the loss window is        read-and-clear (see the tile bench runs)
-      retry returns 0                                             stated (interface 7.3)
+E2    SLOT_VIOLATIONS holds 5, the core returns 5 and   medium    Hold and result flag survive a ring reset; the host    tile bench run clear (ring, core and both
+      clears, a ring reset clears the hold, and the               retries the open read first; the loss window is        resets at 20 positions over a read) and
+      retry returns 0                                             stated (interface 7.3)                                 run resets; top bench run resets
 E3    Four whole sign-off runs take about 7 hours       medium    ``make signoff`` shows the 1.0 rebuild equal to the    ``make signoff`` record of release 1.1
                                                                   release and signs off the 1.1 levels; 1.0 is re-
                                                                   signed by a target of its own
-E4    LOG_LOST adds up to 256 or 512 at one edge and    low       Rules per register: the clear keeps the edge's whole   top bench runs log and bist; ECO top's
-      is 32 bits wide, so tile rules fail for it; a               addition and saturation reads all ones of the          slack
-      clear decoded at the access pulse meets the                 register's width; decode kept out of the carry path
-      carry-select path
+E4    LOG_LOST adds up to 256 or 512 at one edge and    low       Rules per register: the clear keeps the edge's whole   top bench runs log (clear swept over a
+      is 32 bits wide, so tile rules fail for it; a               addition and saturation reads all ones of the          bank move, saturation) and bist (clear
+      clear decoded at the access pulse meets the                 register's width; decode kept out of the carry path    swept over the end of a stopped test);
+      carry-select path                                                                                                  ECO top's slack
 E5    A registered LOG_LOST read decode (the plan's     low       Decode from the node's held access fields and the      ECO top's slack, frozen clock_tree and
       fix for E4) adds a flop that no frozen scan                 registered access state, which are stable for the      scan check
       chain or clock tree holds                                   whole access
