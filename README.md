@@ -122,14 +122,34 @@ Release 1.1, closed:
   `make signoff-1-0` re-signs 1.0.
 - CI runs the ECO stages and the 1.1 levels' design, bench, coverage,
   mutant, layout and frozen checks.
+- The 1.1 benches in the patch: the tile's run clear (read and clear,
+  saturation, the held answer, additions swept across the clearing edge,
+  ring, core and both resets at 20 positions over a read) and the top's
+  ID, LOG_LOST clear swept over a bank move and over the end of a stopped
+  BIST run, saturation and a ring reset during a read. Each new test failed
+  on the 1.0 RTL. On the 1.1 RTL both benches pass (tile 16 of 16 items,
+  top 17 of 17), and the tile's coverage is 100% / 100% with mutants 30 of
+  30 and 19 of 20 (runs by the sign-off command on the patched sources).
+- The 1.0 bench weaknesses are closed in the same patch: a top test sets
+  all three BIST fail bits at once, the reset sweeps select each SRAM in
+  turn, and a test clears the BIST start bit during a run.
 
 Release 1.1, open:
 - No whole sign-off run of either 1.1 level has been made, so 1.1 is not
   signed off, and no release run, release record or tag exists for it.
-- The 1.1 benches in the patch (read-and-clear cases, ring resets at every
-  ring_clk edge of a read-and-clear, clears at a bank move and at the end
-  of BIST, ID) and the closing of the 1.0 bench weaknesses, as listed in
-  `signoff/pending`.
+- Weaknesses of the 1.1 benches. The tile's reset sweeps read one slot's
+  SLOT_CAPTURES only, at one clk phase, and accept either outcome in the
+  stated loss window. The top's clear is swept onto the end of a stopped
+  BIST run, not of a completed one, and its reset sweep rotates the SRAM
+  selection (6 of 24 offsets each) rather than sweeping each. A ring reset
+  while the answer travels to `ring_out`, `rst_n` during a LOG_LOST read and
+  a ring write of LOG_LOST on an addition edge are not tested at the top.
+  The top's 12 runs took 44 s together in one sign-off run, over the
+  40-second aim.
+- The tile mutant that holds the enable of sample leaf 2 at 1 still
+  survives. Its leaf feeds only the tracker, which loads it only after a
+  sample with `smp_valid` high, when the correct leaf loads the same data,
+  so it shows in idle power and at no port that a bench can see.
 - The routed floorplan, power, SRAM idle, flat timing and drop map checks
   are not yet pointed at the 1.1 levels.
 - `make views` builds 1.0 views only, functional mode only. Views of the
