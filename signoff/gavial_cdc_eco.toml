@@ -33,8 +33,8 @@ figure = "cells_removed"
 max    = 0
 
 # Legalization places the new cells among locked release cells. A released
-# cell moves only where the sizing round made it larger, so every moved cell
-# is a sized one.
+# cell moves only where the sizing round made it or a neighbour larger, so
+# fewer cells move than are sized.
 [[goal]]
 figure = "moved_beyond_sized"
 value  = "cells_moved - cells_resized"

@@ -34,12 +34,19 @@ figure = "cells_removed"
 max    = 0
 
 # Legalization places the new cells among locked release cells. A released
-# cell moves only where the sizing round made it larger, so every moved cell
-# is a sized one.
+# cell moves only where the sizing round made it or a neighbour larger, so
+# fewer cells move than are sized.
 [[goal]]
 figure = "moved_beyond_sized"
 value  = "cells_moved - cells_resized"
 max    = 0
+
+# The edit touches 1,619 nets: new cells' outputs, split D and enable nets,
+# nets with new loads and the nets of sized cells (ECO record). The router
+# may rip up neighbours of these, for which 15% is allowed.
+[[goal]]
+figure = "nets_rerouted"
+max    = 1862
 
 # ===========================================================================
 # Power
