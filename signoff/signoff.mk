@@ -143,9 +143,26 @@ ci:
 	$(MAKE) -j1 ci-design
 	$(MAKE) -j1 ci-layout
 
-ci-design:
-	$(MAKE) -j1 check-design
-	$(MAKE) -j1 check-design-eco
+# The tiles' checks build small benches and run beside the tops' bench and
+# coverage checks, which build one top bench at a time (up to 17 GB each).
+# Each top's mutant check then runs alone.
+ci-design: $(ECO_SRC)/applied.stamp
+	$(MAKE) -j2 ci-design-tile ci-design-top
+	$(MAKE) -j1 ci-design-mutants
+
+.PHONY: ci-design-tile ci-design-top ci-design-mutants
+
+ci-design-tile:
+	$(SIGNOFF) run signoff/gv_tile.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile
+	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
+
+ci-design-top:
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc_eco
+
+ci-design-mutants:
+	$(SIGNOFF) run signoff/gavial_cdc.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc.mutants
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
 
 ci-layout:
 	$(MAKE) -j1 tile
