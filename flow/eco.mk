@@ -270,3 +270,15 @@ $(VIEWS)/gavial_cdc/check_%.rpt: scripts/check_views.py $(VIEWS)/gavial_cdc/gavi
 	  --driver-lib $(foreach corner,$(CHECK_VIEW_CORNERS),$(corner)=$(call view_driver_lib,$(corner))) \
 	  > $@ || { cat $@; false; }
 	@cat $@
+
+# Layout pictures of the 1.1 levels
+.PHONY: doc-images-eco
+doc-images-eco: $(TILE_ECO)/final.png $(TOP_ECO)/final.png
+	convert $(TOP_ECO)/final.png -resize 800x -colors 256 doc/images/gavial_cdc_eco_routed.png
+	convert $(TILE_ECO)/final.png -resize 500x -colors 256 doc/images/gv_tile_eco_routed.png
+	$(PYTHON) scripts/eco_picture.py --def $(TILE_ECO)/final.def --start $(TILE)/route.def \
+	  --record $(TILE_ECO)/eco_edit.rpt --out $(TILE_ECO)/eco_cells.svg
+	convert $(TILE_ECO)/eco_cells.svg -resize 600x -colors 16 doc/images/gv_tile_eco_cells.png
+	$(PYTHON) scripts/eco_picture.py --def $(TOP_ECO)/final.def --start $(TOP)/final.def \
+	  --record $(TOP_ECO)/eco_edit.rpt --out $(TOP_ECO)/eco_cells.svg
+	convert $(TOP_ECO)/eco_cells.svg -resize 800x -colors 16 doc/images/gavial_cdc_eco_cells.png

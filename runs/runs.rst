@@ -35,6 +35,9 @@ signoff_gv_tile (4)         gv_tile   route     +12.1 (2)  0         +9.0      0
 signoff_gavial_cdc (4)      top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
 release_gv_tile (5)         gv_tile   route     +12.1 (2)  0         +9.0      0         0      6,080 um2
 release_gavial_cdc (5)      top       route     +18.4 (2)  0         +9.3      0         0      1,738 um2
+eco (6)                     gv_tile   eco       -17.1 (3)  -110.6    +9.3      --        0      see record
+eco (6)                     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
+eco (6)                     top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -50,6 +53,12 @@ SIGNOFF PASS.
 (5) The release runs of ``make release`` in a clean clone of commit 28ec674,
 which rebuilt both levels from an empty ``build/`` into the same layouts as
 (4). Both gave SIGNOFF PASS with their record checks (``release.rst``).
+
+(6) Release 1.1 ECO stages on the routed 1.0 databases (``eco.rst``): the
+tile's edit before and after its sizing round, and the top's edit, the last
+two from the sign-off command's layout checks. The ECO reroutes only the
+nets it touched, with incremental global routing, so no overflow figure is
+taken.
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -39,3 +39,22 @@ gv_tile,setup_slack_ns,0.012093
 gv_tile,synth_cells,36953
 gv_tile,timed_endpoints,25734
 gv_tile,wire_length_um,322908
+gv_tile_eco,bench_tile_peak_records_per_cycle,1
+gv_tile_eco,bench_tile_records_per_cycle,0.125
+gv_tile_eco,bench_tile_samples_per_cycle,1
+gv_tile_eco,bench_workload_end_ns,19394
+gv_tile_eco,bench_workload_start_ns,5794
+gv_tile_eco,cell_area_um2,6150.97
+gv_tile_eco,core_area_um2,8718.37
+gv_tile_eco,die_area_um2,9135.13
+gv_tile_eco,excepted_endpoints,428
+gv_tile_eco,exceptions,24
+gv_tile_eco,hold_slack_ns,0.009187
+gv_tile_eco,max_delays_ns,11.08
+gv_tile_eco,moved_beyond_sized,-49
+gv_tile_eco,period_ns,0.68
+gv_tile_eco,power_mw,19.7112
+gv_tile_eco,setup_slack_ns,0.006095
+gv_tile_eco,synth_cells,37035
+gv_tile_eco,timed_endpoints,25734
+gv_tile_eco,wire_length_um,326256
