@@ -204,6 +204,11 @@ SIGNOFF_RUN_OPTIONS ?= --record
 # run keeps to two checks at a time.
 SIGNOFF_TOP_JOBS ?= 2
 
+# The tile's whole run at two checks at a time took 57 minutes, most of it
+# waiting behind its DRC windows and gate simulations, with the machine
+# nearly idle; its checks are small, so it runs four at a time.
+SIGNOFF_TILE_JOBS ?= 4
+
 # Release 1.1: the 1.0 databases are rebuilt and shown equal to the
 # release, then edited, and the two 1.1 levels are signed off with the
 # project's checks that have been pointed at them.
@@ -216,7 +221,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory check-release-1-0 || failed="$$failed check-release-1-0"; \
 	$(MAKE) --no-print-directory eco-tile eco-top || failed="$$failed eco"; \
-	$(SIGNOFF) run signoff/gv_tile_eco.toml $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile_eco"; \
+	$(SIGNOFF) run signoff/gv_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile_eco"; \
 	$(SIGNOFF) run signoff/gavial_cdc_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc_eco"; \
 	$(MAKE) --no-print-directory project-checks-eco || failed="$$failed project-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
