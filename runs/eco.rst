@@ -11,7 +11,7 @@ Release 1.1 ECO record
 ===============
 
 The runs below were made in the working tree of commit c3430fd and its
-successors up to the commit that adds this record, with ``THREADS=8``. The
+successors, with ``THREADS=8``. The
 1.0 databases were rebuilt by ``make top`` from an empty ``build/``, and
 ``make eco-tile eco-top`` then ran the ECO stages on them. A clean clone of
 6f01445 rebuilt the same seven 1.0 files that ``runs/release_1_0.sha256``
@@ -105,19 +105,81 @@ LOG_LOST increment paths (+2.2 ps).
 - ``check-release-1-0``: the rebuilt 1.0 files equal the release.
 - ``check-equiv-eco``: the edited tile netlist is equivalent to the patched
   RTL (644 points, 91 s), and so is the edited top (1,470 points, tiles at
-  their pins).
+  their pins). The same check of the edited tile against the 1.0 RTL failed,
+  as it must, at ``ring_out_data[10]``.
 - ``check-scan-eco``: 6 and 43 chains shift on the edited netlists.
 - ``check-reset-x-eco``: no control output is unknown after reset.
 - ``check-cells-eco``: gated flop and SLVT shares.
 
-The sign-off command's lock, design, frozen, equiv and rtl checks passed on
-an earlier tile edit of the same logic (before the sizing round), and its
-logic, timing, layout and decks groups were started on the final one.
+``make views`` wrote the Liberty of both levels in both modes at SS, TT and
+FF, and the top's views of each mode passed ``check-views-eco``.
 
-5. Not run
+5. Sign-off of the 1.1 tile
+===========================
+
+The whole run of ``signoff/gv_tile_eco.toml`` (``-j 2 --record``) gave
+SIGNOFF PASS, 28 checks passed (excerpt in ``signoff_gv_tile_eco.txt``). Its
+main figures are listed in the following table, against the 1.0 release
+run.
+
+=====================================  ===============  ===============
+Figure                                 gv_tile 1.0      gv_tile_eco 1.1
+=====================================  ===============  ===============
+Setup at SS                            +12.1 ps         +6.1 ps
+Hold at FF                             +9.0 ps          +9.2 ps
+Power at TT, full load                 19.68 mW         19.71 mW
+Drop VDD / VSS                         0.378% / 0.368%  0.378% / 0.368%
+Coverage, lines / branches             100% / 100%      100% / 100%
+Mutants, all / control                 30/30, 19/20     30/30, 19/20
+Cells added (goal 900)                 --               812
+Nets rerouted (goal 1,862)             --               1,788
+Cells moved beyond those sized         --               -49 (7 moved, 56 sized)
+Utilization                            70.1%            70.9%
+=====================================  ===============  ===============
+
+The frozen check found the pins, pin order, outline and clock tree equal to
+the released database, and equiv and rtl proved the edited netlist against
+the patched RTL. The run took 3,424 s, most of it at two checks at a time
+behind the DRC windows and gate simulations with the machine nearly idle,
+so ``make signoff`` now runs the tile four checks at a time. The control
+mutant that survives is the enable of sample leaf 2 held at 1, as in 1.0.
+
+The top's layout checks (``make check-layout-eco``: structure, placement,
+macros, grid, routing, parasitics, slack, electrical, constrained, sdc,
+exceptions and frozen) passed on the edited top, with setup +9.1 ps at SS
+and hold +9.5 ps at FF.
+
+6. CI time
 ==========
 
-The whole sign-off runs of the two ECO levels, and the project's routed
-floorplan, power, SRAM idle, flat timing and drop map checks on them, were
-not run here. The benches of the patch were being completed while these
-runs were made.
+The CI sequence of 1.0 was run in a clean clone of 638ee3a with an empty
+home, and its steps were timed. The steps are listed in the following table.
+
+=======================================================  =========
+Step                                                     Time
+=======================================================  =========
+Model unit tests (1.0 and patched)                       1 s
+Tile design checks with coverage and mutants (1.0)       294 s
+Top lock, design, bench and coverage (1.0)               608 s
+Top mutant check (1.0)                                   2,171 s
+=======================================================  =========
+
+The top's mutant check is the cause of most of the time. Of its 2,171 s,
+29 minutes went to the C++ build of the mutated top's bench (a 179 MB
+netlist of eight tiles and the top), and it needs about 25 GB, so nothing
+else of size can run beside it. The 1.1 levels add the same checks again:
+the patched top's bench check alone took 867 s, with another top bench
+build beside it. The ECO stages, the layout checks of both ECO levels
+(about 6 minutes each) and the project's checks on the edited netlists
+(about 6 minutes) add less. The tiles' design checks now run beside the
+tops' bench and coverage checks. A CI run of the whole 1.1 sequence was not
+made as one command in this session, so its time is an estimate: about
+1 hour 55 minutes, against the 30-minute aim, because of the two top mutant
+checks (about 36 minutes each) and four top bench builds.
+
+7. Not run
+==========
+
+The whole sign-off run of the 1.1 top, and the project's routed floorplan,
+power, SRAM idle, flat timing and drop map checks on the 1.1 levels, were
+not finished when this record was written.
