@@ -73,7 +73,8 @@ check-early:
 # ---------------------------------------------------------------------------
 
 .PHONY: check-release-1-0 check-design-eco check-layout-eco check-equiv-eco check-scan-eco \
-        check-reset-x-eco check-cells-eco
+        check-reset-x-eco check-cells-eco check-routed-eco check-power-eco check-sram-idle-eco \
+        check-flat-timing-eco check-ir-map-eco check-early-eco
 
 # The rebuilt 1.0 layouts against the fingerprints of the release
 check-release-1-0:
@@ -83,6 +84,11 @@ check-design-eco: $(ECO_SRC)/applied.stamp
 	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
 	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc_eco
 	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
+
+# The edited levels' constraints and taps, on their routed DEFs
+check-early-eco:
+	$(SIGNOFF) run signoff/gv_tile_eco.toml --early $(TILE_ECO)/final.def --out $(SIGNOFF_OUT)/gv_tile_eco.early
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --early $(TOP_ECO)/final.def --out $(SIGNOFF_OUT)/gavial_cdc_eco.early
 
 check-layout-eco:
 	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(LAYOUT_CHECKS),frozen --out $(SIGNOFF_OUT)/gv_tile_eco.layout
@@ -106,6 +112,37 @@ check-scan-eco:
 
 check-reset-x-eco:
 	$(MAKE) --no-print-directory check-reset-x $(ECO_SIM)
+
+check-routed-eco:
+	$(PYTHON) scripts/check_floorplan.py --routed --def $(TILE_ECO)/final.def --floorplan-def $(TILE)/floorplan.def \
+	  --settings $(TILE_SETTINGS) --chains $(TILE)/place_chains.txt \
+	  --synchronizers $(TILE)/synth_synchronizers.txt
+	$(TOP_CHECK) --def $(TOP_ECO)/final.def
+
+# Netlist power of the three windows, and the SRAM enables in the idle one,
+# from the patched top bench on the edited netlists
+ECO_POWER = POWER=$(BUILD)/power_eco POWER_TOP_NETLIST=$(TOP_ECO)/final.v POWER_TILE_NETLIST=$(TILE_ECO)/final.v \
+            POWER_TOP_SPEF=$(TOP_ECO)/final.spef POWER_TILE_SPEF=$(TILE_ECO)/route.spef \
+            POWER_BENCH="$(ECO_SRC)/rtl/gv_pkg.sv $(addprefix $(ECO_SRC)/tb/,fakeram_256x64.sv gv_tile_model.sv gv_top_model.sv \
+              gv_ring_host.sv gv_jtag_host.sv gavial_cdc_tb.sv) $(sort $(wildcard tb/netlist/activity/*.sv))"
+
+check-power-eco:
+	$(MAKE) --no-print-directory check-power $(ECO_POWER)
+
+check-sram-idle-eco:
+	$(MAKE) --no-print-directory check-sram-idle $(ECO_POWER)
+
+# Flat timing and the drop map read the 1.1 levels' sign-off runs
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(BUILD)/flat_timing_eco \
+	  FLAT_TILE_SIGNOFF=build/signoff/gv_tile_eco FLAT_TOP_SIGNOFF=build/signoff/gavial_cdc_eco
+
+check-ir-map-eco:
+	$(MAKE) --no-print-directory check-ir-map IR_OUT=$(BUILD)/ir_map_eco IR_DEF=$(TOP_ECO)/final.def \
+	  IR_TILE_REPORT=build/signoff/gv_tile_eco/report.json IR_TOP_REPORT=build/signoff/gavial_cdc_eco/report.json \
+	  IR_SOURCE="$(firstword $(wildcard $(BUILD)/power_eco/workload.saif) build/signoff/gavial_cdc_eco/power/instances.tsv)" \
+	  IR_TOP_NETLIST=$(TOP_ECO)/final.v IR_TILE_NETLIST=$(TILE_ECO)/final.v IR_TOP_SPEF=$(TOP_ECO)/final.spef \
+	  IR_TILE_SPEF=$(TILE_ECO)/route.spef TOP_TILE_LEF=$(TILE_ECO)/gv_tile.lef
 
 check-cells-eco:
 	$(PYTHON) scripts/check_cells.py --tile-netlist $(TILE_ECO)/final.v --tile-def $(TILE_ECO)/final.def \
@@ -132,7 +169,7 @@ define newline
 
 endef
 CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
-CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-cells-eco check-scan-eco check-reset-x-eco
+CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-routed-eco check-cells-eco check-scan-eco check-reset-x-eco
 
 # The source checks run before the layout. Side by side, the top's mutant
 # check (a bench build of up to 17 GB and a proof of about 12 GB) and the
@@ -173,6 +210,7 @@ ci-layout:
 	$(MAKE) -j1 check-layout
 	$(foreach check,$(CI_PROJECT_CHECKS),$(call gated,$(check))$(newline))
 	$(MAKE) -j1 eco-tile eco-top
+	$(MAKE) -j1 check-early-eco
 	$(MAKE) -j1 check-layout-eco
 	$(foreach check,$(CI_PROJECT_CHECKS_ECO),$(call gated,$(check))$(newline))
 
@@ -212,7 +250,8 @@ SIGNOFF_TILE_JOBS ?= 4
 # Release 1.1: the 1.0 databases are rebuilt and shown equal to the
 # release, then edited, and the two 1.1 levels are signed off with the
 # project's checks that have been pointed at them.
-PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-scan-eco check-reset-x-eco check-cells-eco
+PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-routed-eco check-cells-eco check-scan-eco \
+                      check-reset-x-eco check-power-eco check-sram-idle-eco check-flat-timing-eco check-ir-map-eco
 
 .PHONY: signoff-1-0 release-1-0 project-checks-eco
 
