@@ -40,6 +40,13 @@ figure = "moved_beyond_sized"
 value  = "cells_moved - cells_resized"
 max    = 0
 
+# The edit touches 149 nets: new cells' outputs, split D and enable nets and
+# nets with new loads (ECO record). The router may rip up neighbours of
+# these, for which 15% is allowed.
+[[goal]]
+figure = "nets_rerouted"
+max    = 172
+
 # ===========================================================================
 # Power
 # ===========================================================================
