@@ -144,6 +144,12 @@ behind the DRC windows and gate simulations with the machine nearly idle,
 so ``make signoff`` now runs the tile four checks at a time. The control
 mutant that survives is the enable of sample leaf 2 held at 1, as in 1.0.
 
+The DRC deck runs on a sample of 36 of the tile's 96 windows. Further draws
+(``signoff run signoff/gv_tile_eco.toml --only drc --seed N``, seeds 2 to 9,
+each into a folder of its own) all passed, and together with the whole run
+they covered 93 of the 96 windows (``scripts/drc_windows.py``), the edited
+regions along the slots and the event queue among them.
+
 The top's layout checks (``make check-layout-eco``: structure, placement,
 macros, grid, routing, parasitics, slack, electrical, constrained, sdc,
 exceptions and frozen) passed on the edited top, with setup +9.1 ps at SS

@@ -55,7 +55,7 @@ edited layouts, not a sign-off run's, except where a check is named.
 | Released cells moved (all sized but one)     | legal placement only | 7 (56 sized)      | 0                      |
 | Router violations                            | 0                | 0                     | 0                      |
 | Frozen pins, pin order, outline, clock tree  | unchanged        | pass (sign-off frozen)| not run                |
-| Equivalence with the patched RTL             | proved           | proved (eqcheck; sign-off equiv and rtl on an earlier edit) | proved (eqcheck) |
+| Equivalence with the patched RTL             | proved           | proved (project check and sign-off equiv, rtl) | proved (project check) |
 | 1.0 rebuild equal to the release             | equal            | DEF, netlist, LEF equal; GDS apart from dates | DEF, netlist equal; GDS apart from dates |
 | Scan shift, reset from X on edited netlists  | pass             | pass                  | pass                   |
 | Whole sign-off run                           | SIGNOFF PASS     | not run               | not run                |
