@@ -183,9 +183,63 @@ made as one command in this session, so its time is an estimate: about
 1 hour 55 minutes, against the 30-minute aim, because of the two top mutant
 checks (about 36 minutes each) and four top bench builds.
 
-7. Not run
+7. Sign-off of the 1.1 top
+==========================
+
+The whole run of ``signoff/gavial_cdc_eco.toml`` (``-j 2 --record``, on the
+tree of 5bc62cd) gave SIGNOFF PASS, 30 checks passed, with the 1.1 tile's
+PASS as its levels check (excerpt in ``signoff_gavial_cdc_eco.txt``). It
+began before the goal on nets rerouted was added to the configuration, so
+it judged seven goals; its figure of 148 nets meets that goal's bound of
+172. Its main figures are listed in the following table.
+
+=====================================  ===================  ===================
+Figure                                 gavial_cdc 1.0       gavial_cdc_eco 1.1
+=====================================  ===================  ===================
+Setup at SS                            +18.4 ps             +9.1 ps
+Hold at FF                             +9.3 ps              +9.5 ps
+Power at TT, full load (estimate)      177.4 mW             177.7 mW
+Drop VDD / VSS (estimate)              1.176% / 1.113%      1.178% / 1.114%
+Coverage, lines / branches             99.751% / 98.744%    99.753% / 98.762%
+Mutants, all / control                 30/30, 20/20         30/30, 20/20
+Cells added (goal 100)                 --                   84
+=====================================  ===================  ===================
+
+Flat timing of both 1.1 levels (``make check-flat-timing-eco``) passed:
+setup at SS +5.3 ps at registers and +14.7 ps at ports, hold at FF +9.2 ps
+and +6.2 ps, in both modes.
+
+The run took 12,203 s. Its checks finished as listed in the following
+table, in seconds from the start, at two checks at a time.
+
+==========================================  ========
+Checks                                      Finished
+==========================================  ========
+lock to lvs (structure, grid, crossings)    343
+parasitics, slack, electrical, corners      3,954
+equiv, rtl, routing, power                  3,978 to 5,599
+clocks, constrained, sdc, ir                5,741 to 5,904
+bench, coverage                             5,958 to 6,113
+gatesim                                     7,929
+drc                                         11,836
+mutants                                     12,202
+==========================================  ========
+
+Memory was sampled every 20 s. It peaked at 34.7 GB about 85 minutes in,
+when two synthesis processes of the equivalence and RTL checks held 15 and
+13 GB beside the command's own 5.6 GB, and stayed under 25 GB otherwise. The
+time goes to the bench builds, each one C++ compile on a single core for
+about 10 minutes or more, to the gate simulations of every run on both
+netlists, to the DRC windows and to the mutant bench's build. A third check
+at a time could meet the two synthesis processes and pass 45 GB, so the top
+stays at two. With the tile at four checks at a time, ``make signoff`` on
+this machine is estimated at about 4 hours: 3.4 hours for the top's run,
+well under an hour for the tile's, and minutes for the rebuild, the ECO and
+the project checks. It was not run as one command in this session.
+
+8. Not run
 ==========
 
-The whole sign-off run of the 1.1 top, and the project's routed floorplan,
-power, SRAM idle, flat timing and drop map checks on the 1.1 levels, were
-not finished when this record was written.
+``make signoff`` and ``make release`` of 1.1 as one command from a clean
+checkout, the drop map of both 1.1 levels together at 1.25 x full load, and
+further DRC draws of the 1.1 top were not run.

@@ -38,6 +38,8 @@ release_gavial_cdc (5)      top       route     +18.4 (2)  0         +9.3      0
 eco (6)                     gv_tile   eco       -17.1 (3)  -110.6    +9.3      --        0      see record
 eco (6)                     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
 eco (6)                     top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
+signoff_gv_tile_eco (7)     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
+signoff_gavial_cdc_eco (7)  top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -59,6 +61,9 @@ tile's edit before and after its sizing round, and the top's edit, the last
 two from the sign-off command's layout checks. The ECO reroutes only the
 nets it touched, with incremental global routing, so no overflow figure is
 taken.
+
+(7) The whole sign-off runs of the 1.1 levels, made stage by stage in one
+working tree (``eco.rst``, sections 5 and 7). Both gave SIGNOFF PASS.
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

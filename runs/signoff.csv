@@ -21,6 +21,29 @@ gavial_cdc,setup_slack_ns,0.018357
 gavial_cdc,synth_cells,6987
 gavial_cdc,timed_endpoints,9193
 gavial_cdc,wire_length_um,242743
+gavial_cdc_eco,bench_event_latency_cycles,11
+gavial_cdc_eco,bench_events_per_cycle,1
+gavial_cdc_eco,bench_idle_end_ns,3270.5
+gavial_cdc_eco,bench_idle_start_ns,1230.5
+gavial_cdc_eco,bench_partial_end_ns,9249
+gavial_cdc_eco,bench_partial_start_ns,7889
+gavial_cdc_eco,bench_samples_per_cycle,8
+gavial_cdc_eco,bench_workload_end_ns,24289.3
+gavial_cdc_eco,bench_workload_start_ns,22929.3
+gavial_cdc_eco,cell_area_um2,1744.56
+gavial_cdc_eco,core_area_um2,113575
+gavial_cdc_eco,die_area_um2,115238
+gavial_cdc_eco,excepted_endpoints,640
+gavial_cdc_eco,exceptions,32
+gavial_cdc_eco,hold_slack_ns,0.009536
+gavial_cdc_eco,max_delays_ns,10.68
+gavial_cdc_eco,moved_beyond_sized,0
+gavial_cdc_eco,period_ns,0.68
+gavial_cdc_eco,power_mw,177.666
+gavial_cdc_eco,setup_slack_ns,0.009145
+gavial_cdc_eco,synth_cells,7019
+gavial_cdc_eco,timed_endpoints,9193
+gavial_cdc_eco,wire_length_um,243179
 gv_tile,bench_tile_peak_records_per_cycle,1
 gv_tile,bench_tile_records_per_cycle,0.125
 gv_tile,bench_tile_samples_per_cycle,1

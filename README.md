@@ -14,7 +14,7 @@ ring.
 
 ## Status
 
-**Release 1.1, in progress and not signed off.** Release 1.1 makes a ring
+**Release 1.1, both levels give SIGNOFF PASS; not yet released.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
 LOG_LOST) return its count and clear it in the same access, keeps a node's
 held answer across a ring reset, and changes ID to 0x6A7C_0002
@@ -23,7 +23,10 @@ databases: `rtl/`, `tb/` and `flow/` stay as released, `eco/release_1_1.patch`
 is applied by make to a copy of the sources, and `flow/eco/` edits each
 level's routed database. The 1.0 layouts hold no spare cells, so the change
 is made in the base layers and is not metal-only. Its record is
-`runs/eco.rst`, and its status is in the 1.1 tables below.
+`runs/eco.rst`. Both 1.1 levels gave SIGNOFF PASS in whole runs made
+stage by stage in one working tree; `make signoff` and `make release` of 1.1
+from a clean checkout have not been run, so 1.1 has no release record or
+tag yet.
 
 **Release 1.0, signed off at both levels.** `make release` (now named
 `make release-1-0`) in a clean clone of commit 28ec674, with `build/` empty, rebuilt both levels from RTL, gave
@@ -41,24 +44,37 @@ in the BIST finish cycle.
 
 ## Release 1.1 targets and results
 
-The figures come from the ECO stages of `make eco-tile eco-top` and from
-`make project-checks-eco`, run on the tree of the commit that adds
-`runs/eco.rst` (record in that file). They are the flow's own timing of the
-edited layouts, not a sign-off run's, except where a check is named.
+The tile's figures come from its whole sign-off run (`signoff/gv_tile_eco.toml`,
+SIGNOFF PASS, excerpt in `runs/signoff_gv_tile_eco.txt`), the top's from its
+whole sign-off run (`signoff/gavial_cdc_eco.toml`, SIGNOFF PASS, excerpt in
+`runs/signoff_gavial_cdc_eco.txt`), and the rest from the ECO stages and
+`make project-checks-eco`. All were run on the working tree of the commits
+that add `runs/eco.rst` and its updates (record in that file). Figures that
+rest on the SRAM's abstract or typical-only model are estimates.
 
 | Target                                       | Limit or goal    | Tile (gv_tile_eco)    | Top (gavial_cdc_eco)   |
 |----------------------------------------------|------------------|-----------------------|------------------------|
-| Setup at SS, 0.680 ns (flow timing)          | slack >= 0       | +1.1 ps               | +0.8 ps                |
-| Hold at FF (flow timing)                     | slack >= 0       | +9.4 ps               | +10.3 ps               |
+| Whole sign-off run                           | SIGNOFF PASS     | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| Setup at SS, 0.680 ns, 5% OCV (sign-off)     | slack >= 0       | +6.1 ps               | +9.1 ps                |
+| Hold at FF (sign-off)                        | slack >= 0       | +9.2 ps               | +9.5 ps                |
 | Cells added                                  | <= 900 / <= 100  | 812                   | 84                     |
 | Cells removed                                | 0 (no gate replaced) | 0                 | 0                      |
-| Released cells moved (all sized but one)     | legal placement only | 7 (56 sized)      | 0                      |
+| Released cells moved                         | fewer than sized | 7 (56 sized)          | 0                      |
+| Nets rerouted                                | <= 1,862 / <= 172 | 1,788                | 148                    |
+| Frozen pins, pin order, outline, clock tree  | unchanged        | pass                  | pass                   |
 | Router violations                            | 0                | 0                     | 0                      |
-| Frozen pins, pin order, outline, clock tree  | unchanged        | pass (sign-off frozen)| not run                |
 | Equivalence with the patched RTL             | proved           | proved (project check and sign-off equiv, rtl) | proved (project check) |
 | 1.0 rebuild equal to the release             | equal            | DEF, netlist, LEF equal; GDS apart from dates | DEF, netlist equal; GDS apart from dates |
+| Routed tile utilization                      | <= 75%           | 70.9%                 | --                     |
+| Power at full load, TT (sign-off)            | --               | 19.71 mW              | 177.7 mW (estimate)    |
+| Idle and two-tile power, of full load        | <= 15% / <= 35%  | --                    | 2.4% / 26.9%           |
+| SRAM enable in the idle window               | never            | --                    | never                  |
+| Static IR drop at full load (sign-off)       | 0.7% / 1.7%      | 0.378% VDD, 0.368% VSS | 1.178% VDD, 1.114% VSS (estimate) |
+| Coverage, lines / branches                   | >= 90%           | 100% / 100%           | 99.75% / 98.76%        |
+| Mutants caught, all / control                | 26 of 30 / 14 of 20 | 30 / 19            | 30 / 20                |
+| DRC windows covered, all passing             | --               | 93 of 96              | 240 of 1,196 (sample)  |
 | Scan shift, reset from X on edited netlists  | pass             | pass                  | pass                   |
-| Whole sign-off run                           | SIGNOFF PASS     | not run               | not run                |
+| Hand-off views, both modes, port budgets     | pass             | --                    | pass (func and shift)  |
 
 ## Release 1.0 targets and results
 
@@ -110,33 +126,44 @@ Release 1.1, closed:
 - The specification of the change and how 1.0 differs (`doc/interface.rst`
   section 7, `doc/spec.rst` section 9) and its review table (E1 to E5 in
   `doc/design_review.rst`).
-- The patch in `eco/` with the RTL and the model (55 unit tests, 12 of them
-  new), applied by make to a copy under `build/eco/src`.
+- The patch in `eco/` with the RTL, the benches and the model (55 unit
+  tests, 12 of them new), applied by make to a copy under `build/eco/src`.
 - ECO stages of both levels on the routed 1.0 databases, within the cell
-  goals, with no router violation and positive flow timing at SS and FF.
-- The edited netlists proved equivalent to the patched RTL by the project's
-  equivalence check, and scan and reset simulations passing on them.
-- `make signoff` rebuilds 1.0 and checks it against the release
-  fingerprints (`runs/release_1_0.sha256`), then runs the ECO stages, the
-  1.1 sign-off runs and the project's checks on the 1.1 levels;
-  `make signoff-1-0` re-signs 1.0.
+  goals (812 of 900 in the tile, 84 of 100 at the top), with frozen pins,
+  pin order, outline and clock tree and no router violation.
+- The 1.1 tile: SIGNOFF PASS in its whole run (`runs/signoff_gv_tile_eco.txt`),
+  and DRC on further draws covering 93 of its 96 windows, all passing.
+- The 1.1 top: SIGNOFF PASS in its whole run, 30 checks passed (`runs/signoff_gavial_cdc_eco.txt`), with the 1.1 tile's run as its levels check; flat timing of both levels passes at SS and FF.
+- The project's checks on the 1.1 levels: equivalence of both edited
+  netlists with the patched RTL, routed floorplan, cell mix, scan shift,
+  reset from X, netlist power (idle 2.4%, two tiles 26.9%) and SRAM enables
+  in the idle window, all passing. The rebuilt 1.0 layouts equal the
+  release's fingerprints (`runs/release_1_0.sha256`).
+- `make signoff` rebuilds 1.0, checks it against those fingerprints, runs
+  the ECO stages, the whole sign-off runs of the 1.1 levels and the
+  project's checks on them; `make signoff-1-0` re-signs 1.0.
+- `make views` builds the 1.1 views of both levels in both modes, and the
+  top's views of each mode pass their check against the port budgets.
 - CI runs the ECO stages and the 1.1 levels' design, bench, coverage,
-  mutant, layout and frozen checks.
-- The 1.1 benches in the patch: the tile's run clear (read and clear,
-  saturation, the held answer, additions swept across the clearing edge,
-  ring, core and both resets at 20 positions over a read) and the top's
-  ID, LOG_LOST clear swept over a bank move and over the end of a stopped
-  BIST run, saturation and a ring reset during a read. Each new test failed
-  on the 1.0 RTL. On the 1.1 RTL both benches pass (tile 16 of 16 items,
-  top 17 of 17), and the tile's coverage is 100% / 100% with mutants 30 of
-  30 and 19 of 20 (runs by the sign-off command on the patched sources).
+  mutant, early, layout and frozen checks and the project's checks on the
+  edited netlists, with the tiles' design checks beside the tops'.
+- The 1.1 benches: the tile's run clear (read and clear, saturation, the
+  held answer, additions swept across the clearing edge, ring, core and
+  both resets at 20 positions over a read) and the top's ID, LOG_LOST clear
+  swept over a bank move and over the end of a stopped BIST run,
+  saturation and a ring reset during a read. Each new test failed on the
+  1.0 RTL, and both benches pass on the 1.1 RTL.
 - The 1.0 bench weaknesses are closed in the same patch: a top test sets
   all three BIST fail bits at once, the reset sweeps select each SRAM in
   turn, and a test clears the BIST start bit during a run.
 
 Release 1.1, open:
-- No whole sign-off run of either 1.1 level has been made, so 1.1 is not
-  signed off, and no release run, release record or tag exists for it.
+- No `make signoff` or `make release` of 1.1 has been run as one command
+  from a clean checkout, so no release run, release record or tag exists
+  for 1.1. The runs above were made stage by stage in one working tree.
+- The drop map of both 1.1 levels together at 1.25 x full load
+  (`check-ir-map-eco`) was started only as this landed; its result is not
+  recorded.
 - Weaknesses of the 1.1 benches. The tile's reset sweeps read one slot's
   SLOT_CAPTURES only, at one clk phase, and accept either outcome in the
   stated loss window. The top's clear is swept onto the end of a stopped
@@ -150,14 +177,14 @@ Release 1.1, open:
   survives. Its leaf feeds only the tracker, which loads it only after a
   sample with `smp_valid` high, when the correct leaf loads the same data,
   so it shows in idle power and at no port that a bench can see.
-- The routed floorplan, power, SRAM idle, flat timing and drop map checks
-  are not yet pointed at the 1.1 levels.
-- `make views` builds 1.0 views only, functional mode only. Views of the
-  1.1 levels and scan shift views are open.
-- The time of `make signoff` and of CI has not been measured on 1.1, and
-  CI was about an hour on 1.0 against its 30-minute aim.
-- The setup margins of the edited levels are thin (+1.1 and +0.8 ps in the
-  flow's timing).
+- CI time: the 1.0 sequence took 294 s for the tile's design checks, 608 s
+  for the top's bench and coverage and 2,171 s for the top's mutant check
+  (29 minutes of it the C++ build of the mutated top's bench). 1.1 adds the
+  same checks again, so CI is estimated at about 1 hour 55 minutes against
+  the 30-minute aim; it was not timed as one run (`runs/eco.rst`, section 6).
+- The top's DRC ran on its sample of windows only; no further draws of the
+  1.1 top were made. Margins stay thin: setup +6.1 ps in the tile and
+  +9.1 ps at the top, hold +9.2 and +9.5 ps.
 
 Release 1.0:
 
