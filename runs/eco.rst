@@ -240,6 +240,9 @@ the project checks. It was not run as one command in this session.
 8. Not run
 ==========
 
+The drop map of both 1.1 levels together (``make check-ir-map-eco``) gave
+1.070% on VDD and 1.015% on VSS at 1.25 x full load, against 3% (an
+estimate, as it rests on the SRAM's figures).
+
 ``make signoff`` and ``make release`` of 1.1 as one command from a clean
-checkout, the drop map of both 1.1 levels together at 1.25 x full load, and
-further DRC draws of the 1.1 top were not run.
+checkout, and further DRC draws of the 1.1 top, were not run.
