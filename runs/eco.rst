@@ -183,6 +183,10 @@ made as one command in this session, so its time is an estimate: about
 1 hour 55 minutes, against the 30-minute aim, because of the two top mutant
 checks (about 36 minutes each) and four top bench builds.
 
+CI then ran the whole 1.1 sequence on the landing of commit 305b80b and
+passed in 7,721 s, against 3,569 s for 1.0 alone on commit 1f0da1d. Its
+steps were not timed one by one there, and no further cut was made.
+
 7. Sign-off of the 1.1 top
 ==========================
 
@@ -235,7 +239,9 @@ at a time could meet the two synthesis processes and pass 45 GB, so the top
 stays at two. With the tile at four checks at a time, ``make signoff`` on
 this machine is estimated at about 4 hours: 3.4 hours for the top's run,
 well under an hour for the tile's, and minutes for the rebuild, the ECO and
-the project checks. It was not run as one command in this session.
+the project checks. It was not run as one command in this session. The
+release of 1.1 then ran it as ``make release`` in a clean clone: 13,219 s,
+of which the top's run took 10,928 s (``release_1_1.rst``).
 
 8. Not run
 ==========

@@ -40,6 +40,8 @@ eco (6)                     gv_tile   eco       +6.1 (2)   0         +9.2      -
 eco (6)                     top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
 signoff_gv_tile_eco (7)     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
 signoff_gavial_cdc_eco (7)  top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
+release_gv_tile_eco (8)     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
+release_gavial_cdc_eco (8)  top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -64,6 +66,11 @@ taken.
 
 (7) The whole sign-off runs of the 1.1 levels, made stage by stage in one
 working tree (``eco.rst``, sections 5 and 7). Both gave SIGNOFF PASS.
+
+(8) The release runs of the 1.1 levels in ``make release`` in a clean clone
+of commit 305b80b, which rebuilt the same layouts as (7) from an empty
+``build/``. Both gave SIGNOFF PASS with their record checks
+(``release_1_1.rst``).
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -14,7 +14,10 @@ ring.
 
 ## Status
 
-**Release 1.1, both levels give SIGNOFF PASS; not yet released.** Release 1.1 makes a ring
+The current version is 1.1, released by the commit that adds
+`runs/release_1_1.rst`. Version 1.0 stays buildable by make.
+
+**Release 1.1, signed off at both levels.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
 LOG_LOST) return its count and clear it in the same access, keeps a node's
 held answer across a ring reset, and changes ID to 0x6A7C_0002
@@ -22,11 +25,16 @@ held answer across a ring reset, and changes ID to 0x6A7C_0002
 databases: `rtl/`, `tb/` and `flow/` stay as released, `eco/release_1_1.patch`
 is applied by make to a copy of the sources, and `flow/eco/` edits each
 level's routed database. The 1.0 layouts hold no spare cells, so the change
-is made in the base layers and is not metal-only. Its record is
-`runs/eco.rst`. Both 1.1 levels gave SIGNOFF PASS in whole runs made
-stage by stage in one working tree; `make signoff` and `make release` of 1.1
-from a clean checkout have not been run, so 1.1 has no release record or
-tag yet.
+is made in the base layers and is not metal-only. `make release` in a clean
+clone of commit 305b80b, with `build/` empty, rebuilt both 1.0 levels and
+found them equal to the release, applied the ECO, gave SIGNOFF PASS in the
+release runs of the 1.1 tile (`runs/release_gv_tile_eco.txt`) and of the
+1.1 top (`runs/release_gavial_cdc_eco.txt`), each record check finding the
+figures of `runs/signoff.csv`, and every project check passed, in
+13,219 s (3 h 40 min). `make views` then built the 1.1 hand-off views
+and passed their check. The release record is `runs/release_1_1.rst`, and the ECO record is
+`runs/eco.rst`. The release commit is the one that adds the release record;
+it changes no input of the build.
 
 **Release 1.0, signed off at both levels.** `make release` (now named
 `make release-1-0`) in a clean clone of commit 28ec674, with `build/` empty, rebuilt both levels from RTL, gave
@@ -44,17 +52,19 @@ in the BIST finish cycle.
 
 ## Release 1.1 targets and results
 
-The tile's figures come from its whole sign-off run (`signoff/gv_tile_eco.toml`,
-SIGNOFF PASS, excerpt in `runs/signoff_gv_tile_eco.txt`), the top's from its
-whole sign-off run (`signoff/gavial_cdc_eco.toml`, SIGNOFF PASS, excerpt in
-`runs/signoff_gavial_cdc_eco.txt`), and the rest from the ECO stages and
-`make project-checks-eco`. All were run on the working tree of the commits
-that add `runs/eco.rst` and its updates (record in that file). Figures that
-rest on the SRAM's abstract or typical-only model are estimates.
+The figures come from `make release` in a clean clone of commit 305b80b:
+the release runs of `signoff/gv_tile_eco.toml` and
+`signoff/gavial_cdc_eco.toml` (SIGNOFF PASS, excerpts in
+`runs/release_gv_tile_eco.txt` and `runs/release_gavial_cdc_eco.txt`), the
+ECO stages and the project checks of the same command
+(`runs/release_1_1.rst`). The whole runs made stage by stage on the tree of
+commit 5bc62cd gave the same figures (`runs/eco.rst`), and the ECO stages
+rebuilt the same layouts. Figures that rest on the SRAM's abstract or
+typical-only model are estimates.
 
 | Target                                       | Limit or goal    | Tile (gv_tile_eco)    | Top (gavial_cdc_eco)   |
 |----------------------------------------------|------------------|-----------------------|------------------------|
-| Whole sign-off run                           | SIGNOFF PASS     | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| Release run (`--release`)                    | SIGNOFF PASS     | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
 | Setup at SS, 0.680 ns, 5% OCV (sign-off)     | slack >= 0       | +6.1 ps               | +9.1 ps                |
 | Hold at FF (sign-off)                        | slack >= 0       | +9.2 ps               | +9.5 ps                |
 | Cells added                                  | <= 900 / <= 100  | 812                   | 84                     |
@@ -72,7 +82,7 @@ rest on the SRAM's abstract or typical-only model are estimates.
 | Static IR drop at full load (sign-off)       | 0.7% / 1.7%      | 0.378% VDD, 0.368% VSS | 1.178% VDD, 1.114% VSS (estimate) |
 | Coverage, lines / branches                   | >= 90%           | 100% / 100%           | 99.75% / 98.76%        |
 | Mutants caught, all / control                | 26 of 30 / 14 of 20 | 30 / 19            | 30 / 20                |
-| DRC windows covered, all passing             | --               | 93 of 96              | 240 of 1,196 (sample)  |
+| DRC windows covered, all passing             | --               | 93 of 96              | 617 of 1,196           |
 | Scan shift, reset from X on edited netlists  | pass             | pass                  | pass                   |
 | Hand-off views, both modes, port budgets     | pass             | --                    | pass (func and shift)  |
 
@@ -144,6 +154,13 @@ Release 1.1, closed:
 - `make signoff` rebuilds 1.0, checks it against those fingerprints, runs
   the ECO stages, the whole sign-off runs of the 1.1 levels and the
   project's checks on them; `make signoff-1-0` re-signs 1.0.
+- Release 1.1: `make release` in a clean clone of commit 305b80b passed in
+  13,219 s, within the five-hour aim (1.0 rebuild and ECO 259 s, tile
+  1,438 s at four checks at a time, top 10,928 s at two, project checks
+  594 s; memory peaked at 36.4 GB), and `make views` passed
+  (`runs/release_1_1.rst`).
+- DRC draws of the 1.1 top with seeds 2 to 4, all passing, cover 617 of its
+  1,196 windows with the release run's sample.
 - `make views` builds the 1.1 views of both levels in both modes, and the
   top's views of each mode pass their check against the port budgets.
 - CI runs the ECO stages and the 1.1 levels' design, bench, coverage,
@@ -160,9 +177,9 @@ Release 1.1, closed:
   turn, and a test clears the BIST start bit during a run.
 
 Release 1.1, open:
-- No `make signoff` or `make release` of 1.1 has been run as one command
-  from a clean checkout, so no release run, release record or tag exists
-  for 1.1. The runs above were made stage by stage in one working tree.
+- `make signoff` was not run as a command of its own on the release tree.
+  `make release` runs the same sequence with `--release` in place of
+  `--record`, and its record checks found the committed figures.
 - Weaknesses of the 1.1 benches. The tile's reset sweeps read one slot's
   SLOT_CAPTURES only, at one clk phase, and accept either outcome in the
   stated loss window. The top's clear is swept onto the end of a stopped
@@ -176,14 +193,17 @@ Release 1.1, open:
   survives. Its leaf feeds only the tracker, which loads it only after a
   sample with `smp_valid` high, when the correct leaf loads the same data,
   so it shows in idle power and at no port that a bench can see.
-- CI time: the 1.0 sequence took 294 s for the tile's design checks, 608 s
-  for the top's bench and coverage and 2,171 s for the top's mutant check
-  (29 minutes of it the C++ build of the mutated top's bench). 1.1 adds the
-  same checks again, so CI is estimated at about 1 hour 55 minutes against
-  the 30-minute aim; it was not timed as one run (`runs/eco.rst`, section 6).
-- The top's DRC ran on its sample of windows only; no further draws of the
-  1.1 top were made. Margins stay thin: setup +6.1 ps in the tile and
-  +9.1 ps at the top, hold +9.2 and +9.5 ps.
+- CI time: CI passed in 7,721 s on commit 305b80b, against the 30-minute
+  aim and 3,569 s for 1.0 alone. Most of it is the two top mutant checks
+  (2,171 s measured for 1.0), each of which builds the mutated top with
+  the RTL of all eight tiles flattened in (a 179 MB netlist, 29 minutes of
+  C++ build) and needs about 25 GB, so neither can run beside the other or
+  beside the layout checks. The four top bench builds (bench and coverage
+  of each top) come next (`runs/eco.rst`, section 6). The one cut made
+  runs the tiles' design checks beside the tops'.
+- DRC: 579 of the 1.1 top's 1,196 windows are outside the draws made.
+  Margins stay thin: setup +6.1 ps in the tile and +9.1 ps at the top, hold
+  +9.2 and +9.5 ps.
 
 Release 1.0:
 
@@ -303,10 +323,9 @@ the drop map.
 | `make views`         | hand-off views of both levels and their check              |
 | `make doc-images`    | layout pictures and drop maps in `doc/images`              |
 
-CI last passed on commit 1f0da1d, in 3,569 s, over the 30-minute aim,
-because the top's mutant check needs the machine alone. Commit 28ec674 added
-the `release` target and nothing that CI runs; CI on the release commit runs
-when it lands.
+CI last passed on commit 305b80b, in 7,721 s, over the 30-minute aim,
+because each top's mutant check needs the machine alone. The release 1.1
+commit adds records only; CI on it runs when it lands.
 
 `build/` is made by the flow. It may be a link to a folder elsewhere.
 
