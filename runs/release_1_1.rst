@@ -143,10 +143,10 @@ run fails.
 ============
 
 The sign-off command runs the DRC deck on a sample of 240 of the top's 1196
-windows, and ``--seed`` draws another sample. Draws with seeds 2 to 4 were
+windows, and ``--seed`` draws another sample. Draws with seeds 2 to 6 were
 run with ``signoff run signoff/gavial_cdc_eco.toml --only drc --seed N -j 2
---out FOLDER``, each into a folder of its own, in the working tree of
-305b80b, whose 1.1 layouts equal those of the clean clone (section 3). Every
+--out FOLDER``, each into a folder of its own, in the project's working
+tree, whose built 1.1 layouts equal those of the clean clone (section 3). Every
 draw passed, with no violation in a judged rule and the GDS equal to the
 database in wires, vias, pins and cells. The windows covered were counted
 with ``$PYTHON_EXE scripts/drc_windows.py --total 1196 release=FOLDER
@@ -159,10 +159,12 @@ release run of ``make release``     240      240   240      0           417,790 
 seed 2                              240      154   394      0           417,130 in 17 rules  3,040 s
 seed 3                              240      118   512      0           414,980 in 17 rules  3,677 s
 seed 4                              240      105   617      0           419,287 in 17 rules  4,356 s
+seed 5                              240      73    690      0           416,551 in 17 rules  4,402 s
+seed 6                              239 (3)  73    763      0           419,154 in 17 rules  4,470 s
 ==================================  =======  ====  =======  ==========  ===================  ========
 
-The four draws covered 617 of the top's 1196 windows (52%) on the 1.1
-layout. The tile's draws of ``eco.rst`` (seeds 2 to 9 with the whole run,
+The six draws covered 763 of the top's 1196 windows (64%) on the 1.1
+layout. Seeds 5 and 6 ran side by side after ``make release`` had ended. The tile's draws of ``eco.rst`` (seeds 2 to 9 with the whole run,
 93 of 96 windows) were made on the same tile layout and were not repeated.
 The count is an estimate, for the reason that ``release.rst`` gives: a
 window is named by the shapes near it.
@@ -172,10 +174,13 @@ sign-off command counts and does not judge.
 
 (2) The check ran beside the run's other checks and ended at 10,580 s.
 
+(3) Two windows of seed 6 got one name, as in the 1.0 draw of that seed
+(``release.rst``, section 5).
+
 6. Not run
 ==========
 
-- A DRC run over every window of the 1.1 top: 579 of its 1196 windows lie
+- A DRC run over every window of the 1.1 top: 433 of its 1196 windows lie
   outside the draws above and are unchecked on the 1.1 layout (on the 1.0
   layout, whose base differs by 84 cells and 148 nets, draws covered about
   997).

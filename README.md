@@ -82,7 +82,7 @@ typical-only model are estimates.
 | Static IR drop at full load (sign-off)       | 0.7% / 1.7%      | 0.378% VDD, 0.368% VSS | 1.178% VDD, 1.114% VSS (estimate) |
 | Coverage, lines / branches                   | >= 90%           | 100% / 100%           | 99.75% / 98.76%        |
 | Mutants caught, all / control                | 26 of 30 / 14 of 20 | 30 / 19            | 30 / 20                |
-| DRC windows covered, all passing             | --               | 93 of 96              | 617 of 1,196           |
+| DRC windows covered, all passing             | --               | 93 of 96              | 763 of 1,196           |
 | Scan shift, reset from X on edited netlists  | pass             | pass                  | pass                   |
 | Hand-off views, both modes, port budgets     | pass             | --                    | pass (func and shift)  |
 
@@ -159,7 +159,7 @@ Release 1.1, closed:
   1,438 s at four checks at a time, top 10,928 s at two, project checks
   594 s; memory peaked at 36.4 GB), and `make views` passed
   (`runs/release_1_1.rst`).
-- DRC draws of the 1.1 top with seeds 2 to 4, all passing, cover 617 of its
+- DRC draws of the 1.1 top with seeds 2 to 6, all passing, cover 763 of its
   1,196 windows with the release run's sample.
 - `make views` builds the 1.1 views of both levels in both modes, and the
   top's views of each mode pass their check against the port budgets.
@@ -201,7 +201,7 @@ Release 1.1, open:
   beside the layout checks. The four top bench builds (bench and coverage
   of each top) come next (`runs/eco.rst`, section 6). The one cut made
   runs the tiles' design checks beside the tops'.
-- DRC: 579 of the 1.1 top's 1,196 windows are outside the draws made.
+- DRC: 433 of the 1.1 top's 1,196 windows are outside the draws made.
   Margins stay thin: setup +6.1 ps in the tile and +9.1 ps at the top, hold
   +9.2 and +9.5 ps.
 
