@@ -206,6 +206,10 @@ include tools/eqcheck.mk
 include tools/power.mk
 include tools/analysis.mk
 
+# CI and sign-off of the current release, with the rules of the releases
+# after 1.1
+include signoff/current.mk
+
 # ---------------------------------------------------------------------------
 # Pictures for the documents
 # ---------------------------------------------------------------------------

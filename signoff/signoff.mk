@@ -13,8 +13,7 @@ SYNTH_NETLIST  ?= synth.v
 # Expanded as the recipe runs, so it sees what the flow built just before.
 early_input = $(firstword $(wildcard $(1)/$(PLACED_DEF)) $(1)/$(SYNTH_NETLIST))
 
-.PHONY: check-design check-layout check-cells check-routed check-early check-model ci ci-design ci-layout \
-        signoff project-checks release
+.PHONY: check-design check-layout check-cells check-routed check-early check-model project-checks
 
 # ---------------------------------------------------------------------------
 # Sources, benches and configuration
@@ -157,7 +156,7 @@ check-model:
 	python3 -B -m unittest discover --start-directory model --pattern test_model.py
 
 # ---------------------------------------------------------------------------
-# Everything CI runs, in order
+# Project checks behind their pending rows
 # ---------------------------------------------------------------------------
 
 # The project's own checks run through their pending rows: a miss that
@@ -168,51 +167,52 @@ define newline
 
 
 endef
-CI_PROJECT_CHECKS ?= check-equiv check-routed check-cells check-scan check-reset-x
-CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-routed-eco check-cells-eco check-scan-eco check-reset-x-eco
+CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-release-1-1 check-equiv-eco check-routed-eco check-cells-eco \
+                         check-scan-eco check-reset-x-eco
 
-# The source checks run before the layout. Side by side, the top's mutant
-# check (a bench build of up to 17 GB and a proof of about 12 GB) and the
-# layout checks ran out of the machine's 48 GB.
-ci:
-	$(MAKE) check-model
-	$(MAKE) check-model-eco
-	$(MAKE) -j1 ci-design
-	$(MAKE) -j1 ci-layout
+# ---------------------------------------------------------------------------
+# Released inputs
+# ---------------------------------------------------------------------------
 
-# The tiles' checks build small benches and run beside the tops' bench and
-# coverage checks, which build one top bench at a time (up to 17 GB each).
-# Each top's mutant check then runs alone.
-ci-design: $(ECO_SRC)/applied.stamp
-	$(MAKE) -j2 ci-design-tile ci-design-top
-	$(MAKE) -j1 ci-design-mutants
+# Every input of the 1.0 and 1.1 builds and of their checks: sources,
+# benches, cases, the patch, scripts, settings, constraints, configurations,
+# the release fingerprints and the tools' versions. The documents, the run
+# records, the pending list and the current release's sequences are not
+# inputs. The recorded figures that the sign-off's record check reads
+# (runs/signoff.csv) grow with every recorded run, so they are left out too.
+RELEASE_INPUTS      := runs/release_inputs.sha256
+RELEASE_FOLDERS     := rtl tb tests/cases model eco constraints flow/common flow/tile flow/top flow/eco \
+                       tools/hooks tools/equiv
+RELEASE_FILES       := Makefile design.json designs/gv_tile.json designs/gv_tile_eco.json designs/gavial_cdc_eco.json \
+                       flow/top.mk flow/eco.mk tools/flow.mk tools/synth.tcl tools/netlist.mk tools/eqcheck.mk \
+                       tools/power.mk tools/analysis.mk \
+                       signoff/signoff.mk signoff/gv_tile.toml signoff/gavial_cdc.toml signoff/gv_tile_eco.toml \
+                       signoff/gavial_cdc_eco.toml signoff/gv_tile.limits.toml signoff/gavial_cdc.limits.toml \
+                       signoff/gavial_cdc_bumps.toml runs/release_1_0.sha256 runs/release_1_1.sha256 \
+                       $(addprefix scripts/,check_cells.py check_floorplan.py check_top_floorplan.py check_views.py \
+                         drc_windows.py eco_picture.py gds_same.py ir_map.py netlist_check.py netlist_fault.py \
+                         pending_gate.py power_activity.py power_ratio.py release_same.py scan_chains.py \
+                         input_manifest.py)
+RELEASE_TOOLS        = --tool synthesis="$(SYNTH_VERSION)" --tool layout="$(PNR_VERSION)" \
+                       --tool simulation="$(POWER_SIM_VERSION)" \
+                       --tool equivalence="$(shell $(EQUIV) --version 2>&1 | head -1)" \
+                       --tool signoff="$(shell $(SIGNOFF) --version 2>&1 | head -1)"
 
-.PHONY: ci-design-tile ci-design-top ci-design-mutants
+.PHONY: check-release-inputs write-release-inputs check-release-1-1
 
-ci-design-tile:
-	$(SIGNOFF) run signoff/gv_tile.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile
-	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
+check-release-inputs:
+	$(PYTHON) scripts/input_manifest.py --manifest $(RELEASE_INPUTS) $(RELEASE_TOOLS)
 
-ci-design-top:
-	$(SIGNOFF) run signoff/gavial_cdc.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc
-	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/gavial_cdc_eco
+# Written once, on a tree whose rebuilds of 1.0 and 1.1 equalled their
+# release fingerprints
+write-release-inputs:
+	$(PYTHON) scripts/input_manifest.py --manifest $(RELEASE_INPUTS) --write \
+	  --title "Inputs of the release 1.0 and 1.1 builds and checks" \
+	  --folders $(RELEASE_FOLDERS) --files $(RELEASE_FILES) $(RELEASE_TOOLS)
 
-ci-design-mutants:
-	$(SIGNOFF) run signoff/gavial_cdc.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc.mutants
-	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
-
-ci-layout:
-	$(MAKE) -j1 tile
-	$(MAKE) -j1 check-tile
-	$(MAKE) -j1 top
-	$(MAKE) -j1 check-top
-	$(MAKE) -j1 check-early
-	$(MAKE) -j1 check-layout
-	$(foreach check,$(CI_PROJECT_CHECKS),$(call gated,$(check))$(newline))
-	$(MAKE) -j1 eco-tile eco-top
-	$(MAKE) -j1 check-early-eco
-	$(MAKE) -j1 check-layout-eco
-	$(foreach check,$(CI_PROJECT_CHECKS_ECO),$(call gated,$(check))$(newline))
+# The rebuilt 1.1 layouts against the fingerprints of the release
+check-release-1-1:
+	$(PYTHON) scripts/release_same.py --record runs/release_1_1.sha256
 
 # ---------------------------------------------------------------------------
 # Whole sign-off, outside CI
@@ -250,16 +250,17 @@ SIGNOFF_TILE_JOBS ?= 4
 # Release 1.1: the 1.0 databases are rebuilt and shown equal to the
 # release, then edited, and the two 1.1 levels are signed off with the
 # project's checks that have been pointed at them.
-PROJECT_CHECKS_ECO ?= check-release-1-0 check-equiv-eco check-routed-eco check-cells-eco check-scan-eco \
+PROJECT_CHECKS_ECO ?= check-release-1-0 check-release-1-1 check-equiv-eco check-routed-eco check-cells-eco check-scan-eco \
                       check-reset-x-eco check-power-eco check-sram-idle-eco check-flat-timing-eco check-ir-map-eco
 
-.PHONY: signoff-1-0 release-1-0 project-checks-eco
+.PHONY: signoff-1-0 release-1-0 signoff-1-1 release-1-1 project-checks-eco
 
-signoff:
+signoff-1-1:
 	$(MAKE) top
 	@failed=""; \
 	$(MAKE) --no-print-directory check-release-1-0 || failed="$$failed check-release-1-0"; \
 	$(MAKE) --no-print-directory eco-tile eco-top || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory check-release-1-1 || failed="$$failed check-release-1-1"; \
 	$(SIGNOFF) run signoff/gv_tile_eco.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gv_tile_eco"; \
 	$(SIGNOFF) run signoff/gavial_cdc_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RUN_OPTIONS) || failed="$$failed gavial_cdc_eco"; \
 	$(MAKE) --no-print-directory project-checks-eco || failed="$$failed project-checks-eco"; \
@@ -274,8 +275,8 @@ project-checks-eco:
 	echo "project checks passed: $(PROJECT_CHECKS_ECO)"
 
 # Release 1.1: the same sequence with the release bars in place of --record.
-release:
-	$(MAKE) signoff SIGNOFF_RUN_OPTIONS=--release
+release-1-1:
+	$(MAKE) signoff-1-1 SIGNOFF_RUN_OPTIONS=--release
 
 # Release 1.0 signed off again: both levels rebuilt from rtl/ and flow/ as
 # released, their whole runs and every project check.
