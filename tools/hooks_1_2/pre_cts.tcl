@@ -1,0 +1,16 @@
+# ---------------------------------------------------------------------------
+# pre_cts.tcl    laypnr limits of the release 1.2 clock tree
+# ---------------------------------------------------------------------------
+
+source tools/hooks/pre_cts.tcl
+
+# Cells that drive the sink clusters, apart from the tree's own
+if {[info exists cts(sink_buffers)]} {
+  lappend tree_options -sink_clustering_buffer $cts(sink_buffers)
+}
+if {[info exists cts(ndr)]} {
+  lappend tree_options -apply_ndr $cts(ndr)
+}
+if {[info exists place(area_per_power)]} {
+  set_opt_config -area_per_power $place(area_per_power)
+}
