@@ -90,11 +90,13 @@ proc net_driver {pin} {
 # outputs, as in the power report's clock group. Its parent is the driver of
 # the pin that the clock enters by.
 proc cell_kind {cell} {
-  if {[get_property $cell liberty_cell] eq ""} {
-    return [list none -]
+  global has_view
+  set master [get_property $cell ref_name]
+  if {![info exists has_view($master)]} {
+    set has_view($master) [expr {[llength [get_lib_cells -quiet */$master]] > 0}]
   }
-  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-    return [list macro -]
+  if {!$has_view($master)} {
+    return [list none -]
   }
   set outputs 0
   set clocked 0
@@ -114,7 +116,9 @@ proc cell_kind {cell} {
       }
     }
   }
-  if {[get_property $cell is_clock_gate]} {
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    set kind macro
+  } elseif {[get_property $cell is_clock_gate]} {
     set kind gate
   } elseif {$outputs > 0 && $clocked == $outputs} {
     if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
@@ -136,7 +140,10 @@ proc cell_kind {cell} {
 
 set scene [sta::cmd_scene]
 set records {}
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] eq $floorplan(tile_master)} {
+    continue
+  }
   lassign [cell_kind $cell] kind parent
   if {$kind eq "none"} {
     set power {0 0 0 0}
@@ -177,24 +184,35 @@ report_power -digits 4 -format json > $::out_dir/${window}_split_power.json
 # Every register pin but the clock is set to zero activity at its own duty,
 # so the Liberty conditions on data and state weigh the clock pin's energy as
 # in the window, and a register's internal power is then its clock pin's.
-set quiet_pins 0
+# All duties are read before the first change, because each read after a
+# change propagates the activity again. A register whose other pins did not
+# move in the window must measure the same in both passes.
+set quiet {}
 foreach record $records {
-  if {[lindex $record 3] ne "register"} {
+  lassign $record cell name master kind
+  if {$kind ne "register"} {
     continue
   }
-  foreach pin [get_pins -of_objects [lindex $record 0]] {
+  set still($name) 1
+  foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} {
       continue
     }
-    set duty [lindex [get_property $pin activity] 1]
-    if {![string is double -strict $duty]} {
+    lassign [get_property $pin activity] density duty
+    if {![string is double -strict $density] || ![string is double -strict $duty]} {
       puts "power split $window: no activity on [get_full_name $pin]"
       exit 2
     }
-    set_power_activity -pins $pin -density 0 -duty $duty
-    incr quiet_pins
+    if {$density != 0} {
+      set still($name) 0
+    }
+    lappend quiet $pin $duty
   }
 }
+foreach {pin duty} $quiet {
+  set_power_activity -pins $pin -density 0 -duty $duty
+}
+set quiet_pins [expr {[llength $quiet] / 2}]
 
 # ---------------------------------------------------------------------------
 # Instances and sums by kind
@@ -209,16 +227,18 @@ foreach kind {tree gate clock_other register logic macro none} {
 }
 
 set stream [open $::out_dir/${window}_split_instances.tsv w]
-puts $stream [join [concat {instance master kind parent} $fields] "\t"]
+puts $stream [join [concat {instance master kind parent} $fields still] "\t"]
 foreach record $records {
   lassign $record cell name master kind parent power
   lassign $power internal switching leakage total
   set clock_pin 0.0
+  set data_still -
   if {$kind eq "register"} {
     set clock_pin [lindex [sta::instance_power $cell $scene] 0]
+    set data_still $still($name)
   }
-  puts $stream [format "%s\t%s\t%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e\t%.6e" \
-    $name $master $kind $parent $internal $switching $leakage $total $clock_pin]
+  puts $stream [format "%s\t%s\t%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e\t%.6e\t%s" \
+    $name $master $kind $parent $internal $switching $leakage $total $clock_pin $data_still]
   incr count($kind)
   foreach field $fields {
     set sum($kind,$field) [expr {$sum($kind,$field) + [set $field]}]

@@ -41,3 +41,15 @@ puts "sample registers at their pins: $moved"
 # whose clocks are tied low, stay out of it
 source flow/release_1_2/spares.tcl
 insert_level_spares spare $::out_dir/spares.txt
+
+# ---------------------------------------------------------------------------
+# Clock gate sizes
+# ---------------------------------------------------------------------------
+
+# The tree builder sizes each gate for the load below it, and took 128 of
+# the 187 gates to x5 and larger in the first 1.2 tree. Such a gate draws
+# several times the internal power of an x2 with a buffer below it, so the
+# large gates are barred here and in the repairs that follow.
+if {[info exists cts(gate_dont_use)]} {
+  set_dont_use $cts(gate_dont_use)
+}

@@ -25,6 +25,15 @@ set release(steps)            flow/release_1_2/tile
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# Sinks of a leaf buffer, and the span of its cluster in um. Clusters of 32
+# within 40 um built the first 1.2 tile's tree with 283 buffers, 238 of them
+# at the leaves, where clusters of 20 within 30 um took 439 and 378, and the
+# tree's power fell from 3.86 to 2.90 mW in the tile's own full load. Wider
+# clusters (40 within 50 um, 48 within 60 um) and a looser slew aim each
+# gave over 380 leaf buffers.
+set cts(cluster_size)         32
+set cts(cluster_diameter)     40
+
 # Sample leaf registers, each moved beside its port's input buffer before
 # the tree is built
 set intake(pin_registers)      {{u_smp_in.g_leaf\[*\].leaf_data\[*\]$*}}
