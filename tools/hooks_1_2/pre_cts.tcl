@@ -4,10 +4,7 @@
 
 source tools/hooks/pre_cts.tcl
 
-# Cells that drive the sink clusters, apart from the tree's own
-if {[info exists cts(sink_buffers)]} {
-  lappend tree_options -sink_clustering_buffer $cts(sink_buffers)
-}
+# Rule of the clock nets, by level of the tree
 if {[info exists cts(ndr)]} {
   lappend tree_options -apply_ndr $cts(ndr)
 }
