@@ -458,8 +458,9 @@ reset ports     each domain     ``rst_n``, ``ring_rst_n``,            reset sync
 6. Test
 =======
 
-Scan flops replace every register but the synchronizers and the TAP. Each
-chain stays in one clock domain, holds at most 1,500 flops and runs from the
+Scan flops replace every register but the synchronizers and the TAP. The
+spare flops of release 1.2 are scan flops outside every chain (section
+10.1). Each chain stays in one clock domain, holds at most 1,500 flops and runs from the
 west edge toward the east. ``test_mode`` holds every SRAM deselected. The
 chain numbering is given in the interface document, section 1.
 
@@ -624,3 +625,25 @@ cells among the locked released ones, and reroutes the nets whose pins
 changed. The sign-off's equivalence and RTL checks prove each edited netlist
 against the patched RTL. The 1.0 layouts hold no spare cells, so the change
 is made in the base layers and is not metal-only.
+
+10. Release 1.2
+===============
+
+Release 1.2 is a new layout of both levels with the function, the interface
+and every register of release 1.1, ``ID`` included (0x6A7C_0002). Its aims
+are lower full-load power and spare cells for a later change in metal alone.
+The RTL is that of release 1.1.
+
+10.1 Spare cells
+----------------
+
+Each level holds spare groups on a regular grid over its core: 40 in the
+tile (a 15 um pitch) and 8 along the top's logic band. A group holds a NAND2,
+a NOR2, two inverters, an AOI22, an OAI22, a buffer, one scan flop (SDFHx1)
+and a tie-high and a tie-low cell. Every input is tied, each gate at its
+inputs' level of least leakage, and the flop's scan enable, scan input, data
+input and clock are tied low. The spare flops are the only registers outside
+the scan chains besides the synchronizers and the TAP, and they count as
+ungated flops. Their outputs are unloaded and constant. The list of every
+group's cells, names and positions is written with the layout and given in
+the integration notes.

@@ -181,9 +181,9 @@ CI_PROJECT_CHECKS_ECO ?= check-release-1-0 check-release-1-1 check-equiv-eco che
 # inputs. The recorded figures that the sign-off's record check reads
 # (runs/signoff.csv) grow with every recorded run, so they are left out too.
 RELEASE_INPUTS      := runs/release_inputs.sha256
-RELEASE_FOLDERS     := rtl tb tests/cases model eco constraints flow/common flow/tile flow/top flow/eco \
+RELEASE_FOLDERS     := rtl tb tests/cases model constraints flow/common flow/tile flow/top flow/eco \
                        tools/hooks tools/equiv
-RELEASE_FILES       := Makefile design.json designs/gv_tile.json designs/gv_tile_eco.json designs/gavial_cdc_eco.json \
+RELEASE_FILES       := Makefile design.json eco/release_1_1.patch designs/gv_tile.json designs/gv_tile_eco.json designs/gavial_cdc_eco.json \
                        flow/top.mk flow/eco.mk tools/flow.mk tools/synth.tcl tools/netlist.mk tools/eqcheck.mk \
                        tools/power.mk tools/analysis.mk \
                        signoff/signoff.mk signoff/gv_tile.toml signoff/gavial_cdc.toml signoff/gv_tile_eco.toml \

@@ -129,7 +129,17 @@ clean-tile-1-2:
 # Checks of the routed tile
 # ---------------------------------------------------------------------------
 
-.PHONY: check-spares-tile-1-2
+.PHONY: check-spares-tile-1-2 check-tile-1-2 check-routed-tile-1-2
+
+# Floorplan and scan targets, with the spare flops off the chain coverage
+check-tile-1-2: $(TILE12)/route.odb
+	$(PYTHON) scripts/check_floorplan_1_2.py tile --spares $(TILE12)/spares.txt --def $(TILE12)/place.def \
+	  --settings $(TILE12_SETTINGS) --chains $(TILE12)/place_chains.txt --synchronizers $(TILE12)/synth_synchronizers.txt
+
+check-routed-tile-1-2: $(TILE12)/route.odb
+	$(PYTHON) scripts/check_floorplan_1_2.py tile --spares $(TILE12)/spares.txt --routed --def $(TILE12)/final.def \
+	  --floorplan-def $(TILE12)/floorplan.def --settings $(TILE12_SETTINGS) --chains $(TILE12)/place_chains.txt \
+	  --synchronizers $(TILE12)/synth_synchronizers.txt
 
 check-spares-tile-1-2: $(TILE12)/route.odb
 	$(PYTHON) scripts/check_spares.py --def $(TILE12)/final.def --list $(TILE12)/spares.txt \

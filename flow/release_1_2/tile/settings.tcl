@@ -25,14 +25,22 @@ set release(steps)            flow/release_1_2/tile
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# Sinks of a leaf buffer, and the span of its cluster in um. Clusters of 32
-# within 40 um built the first 1.2 tile's tree with 283 buffers, 238 of them
-# at the leaves, where clusters of 20 within 30 um took 439 and 378, and the
-# tree's power fell from 3.86 to 2.90 mW in the tile's own full load. Wider
-# clusters (40 within 50 um, 48 within 60 um) and a looser slew aim each
-# gave over 380 leaf buffers.
+# Tree cells, sinks of a leaf buffer, the span of its cluster in um and the
+# skew limit in ps at SS. In the split of 1.1, the tile's tree buffers drew
+# 4.95 mW, half of it in the buffers themselves, and in trial trees that
+# share followed the count of BUFx12f leaf drivers (63 to 207 of them, 0.85
+# to 1.22 mW). Without BUFx12f, with clusters of 32 within 40 um and a skew
+# limit of 40 ps, the tree took 350 buffers, 260 of them BUFx4, and the
+# tile's sign-off power in its own full load fell from 18.86 to 17.29 mW.
+# At the released 25 ps the builder's own reserve for routing (about 56 ps)
+# used up the limit, and small changes to the netlist or the settings swung
+# the tree between 280 and 640 buffers. Wider clusters, a
+# looser slew aim, BUFx6f, capped gate sizes, a price on power in placement,
+# the clock nets' rule and power recovery gained nothing (1.2 run record).
+set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(cluster_size)         32
 set cts(cluster_diameter)     40
+set cts(max_skew)             40
 
 # Sample leaf registers, each moved beside its port's input buffer before
 # the tree is built

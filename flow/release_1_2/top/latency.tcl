@@ -95,6 +95,24 @@ while {[llength $added] < $cts(latency_limit)} {
   set arrival [mean_arrival $pins]
   lappend added [lindex $best 0]
 }
+# The steps come in whole cells, so each cell kept is then tried as every
+# other delay cell, and the nearest stays.
+foreach buffer $kept {
+  set inst [$block findInst [get_full_name $buffer]]
+  set best [list [[$inst getMaster] getName] $arrival]
+  foreach cell $cts(latency_buffers) {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [mean_arrival $pins]
+    if {abs($cts(latency_target) - $trial) < abs($cts(latency_target) - [lindex $best 1])} {
+      set best [list $cell $trial]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  set arrival [lindex $best 1]
+}
+estimate_parasitics -placement
+set added [lmap buffer $kept {[[$block findInst [get_full_name $buffer]] getMaster] getName}]
 foreach buffer $kept {
   set_dont_touch $buffer
 }

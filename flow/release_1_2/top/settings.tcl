@@ -47,5 +47,5 @@ set release(steps)            flow/release_1_2/top
 # 1.1 top estimated it on placement (545.1 ps, which its sign-off read as
 # 548.6 ps). Delay cells at the root bring the 1.2 top nearest to it.
 set cts(latency_target)      545.1
-set cts(latency_buffers)     {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts(latency_buffers)     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(latency_limit)       6
