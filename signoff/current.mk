@@ -27,11 +27,12 @@ ci_step         = /usr/bin/time -a -o $(CI_TIMES) -f "$(1)  %e s  %M kB" \
 # against their fingerprints. CI runs the function checks and the flow of
 # the current release's levels.
 #
-# The top's mutant check builds the mutated top with all eight tiles (about
-# 25 GB at its peak, 36 minutes), and its bench and coverage check builds
-# the top's bench once more (up to 17 GB). They run one after the other,
-# each beside work of a few GB: first the mutants beside the tile's checks
-# and the flow, then the top's bench beside the layout and project checks.
+# The top's mutant check builds the mutated top with all eight tiles (17 GB)
+# while two proofs of its mutants run (12 and 14 GB), 43 GB together, and
+# its bench and coverage check builds the top's bench once more (up to
+# 17 GB). They run one after the other. The mutants run beside the flow
+# alone, which stays under 2 GB; the top's bench runs beside the tile's
+# design checks and then the layout and project checks.
 ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(CI_TIMES)
@@ -42,18 +43,21 @@ ci:
 	@echo "CI step times (step, wall time, peak of its largest process):"
 	@cat $(CI_TIMES)
 
-ci-phase-mutants: ci-mutants ci-tile-design-flow
-ci-phase-bench: ci-top-design ci-layout-checks
+ci-phase-mutants: ci-mutants ci-flow-timed
+ci-phase-bench: ci-top-design ci-tile-design-layout
 
-.PHONY: ci-tile-design-flow ci-layout-checks ci-early-eco
+.PHONY: ci-flow-timed ci-tile-design-layout ci-layout-checks
 
 ci-mutants: $(ECO_SRC)/applied.stamp
 	/usr/bin/time -a -o $(CI_TIMES) -f "top mutants  %e s  %M kB" \
 	  $(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
 
-ci-tile-design-flow: $(ECO_SRC)/applied.stamp
-	$(call ci_step,ci-tile-design)
+ci-flow-timed: $(ECO_SRC)/applied.stamp
 	$(call ci_step,ci-flow)
+
+ci-tile-design-layout:
+	$(call ci_step,ci-tile-design)
+	$(MAKE) --no-print-directory -j1 ci-layout-checks
 
 ci-tile-design:
 	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
