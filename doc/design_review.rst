@@ -151,3 +151,32 @@ E5    A registered LOG_LOST read decode (the plan's     low       Decode from th
       fix for E4) adds a flop that no frozen scan                 registered access state, which are stable for the      scan check
       chain or clock tree holds                                   whole access
 ====  ================================================  ========  =====================================================  ==========================================
+
+7. Review of the release 1.2 plan
+=================================
+
+The plan for release 1.2, a new layout of the 1.1 function with lower power
+and spare cells, was read against the requirements and the release 1.1
+records by working cases through it. The findings are listed in the
+following table.
+
+====  ================================================  ========  =====================================================  ==========================================
+ID    Failing case                                      Severity  Fix                                                    Covered by
+====  ================================================  ========  =====================================================  ==========================================
+P1    Spare groups in proportion to the top's band      high      About 1% of each level's own cells: 40 groups in the   check_spares.py on both levels, the cell
+      (about 110) take the top from 93.2% to 86.9%                tile, 8 at the top; spare flops counted as ungated,    mix check with the spare flops counted
+      gated flops against 92%, and a spare flop put to            scan flops with scan enable and scan input tied, and   as ungated, the floorplan checks with
+      use would be an unscanned register                          named in the specification among the registers         the spare flops off the chains
+                                                                  outside the chains
+P2    Slower tree cells move the tile's insertion       medium    The top's latency stays within 5 ps of 1.1 at SS and   goals of the 1.2 top's sign-off
+      delay, the top's tree follows it, and the chip's            FF, delay at the top's root absorbs the tile's         configuration, the top's routed latency
+      tree would have to follow the top; unshared tree            change, and each tree lever is judged on the tile's    report, the root enable report
+      delay costs setup through OCV                               root enable and timing
+P3    CI at 7,721 s leaves no margin on a slower        medium    CI checks a manifest of the 1.0 and 1.1 inputs and     CI step times (1.2 run record); the
+      machine, and a 1.2 setting in the released flow             runs the current release's levels alone; 1.2 has its   fingerprint checks in make signoff
+      would break the 1.0 fingerprints                            own settings and stage steps, and flow/ is not edited
+P4    The targets were set on different bases, so a     low       Clock group at most 42 mW, tile goal 17.6 mW in its    power split record of 1.1; 1.2 power
+      tile that met 17.7 mW missed 148 mW at the top              own run, top 161 mW in its sign-off; the data-path     check
+                                                                  saving taken from the split's combinational and hold
+                                                                  classes
+====  ================================================  ========  =====================================================  ==========================================

@@ -490,3 +490,50 @@ Layout                          New cells in the base layers of both levels (812
 
 The 1.0 limits of section 7 hold for release 1.1 as well, except that the
 top's timing views now cover the ``shift`` mode.
+
+9. Release 1.2
+==============
+
+Release 1.2 is a new layout of both levels with the function, interface,
+registers and ``ID`` of release 1.1. It keeps each level's outline, pins
+and pin order, so the floorplan, the bump map and the top's placement in the
+chip are unchanged. It is not yet released: the figures below come from the
+flow's own reports of the layouts of commit 32ab430, and the sign-off of
+the 1.2 levels has not been run in full. What changes for chip integration
+is listed in the following table.
+
+==============================  ==============================================================
+Item                            Change in release 1.2
+==============================  ==============================================================
+Software                        None.
+Timing views                    New Liberty of both levels at SS, TT and FF. The tile's mean
+                                insertion delay falls from 258.6 to 253.2 ps at SS and from
+                                151.8 to 145.2 ps at FF.
+Clock latency                   The top delays its clock at the root so that its registers'
+                                mean arrival stays within 5 ps of 1.1 at SS and FF (547.2
+                                against 542.8 ps at SS and 337.4 against 338.2 ps at FF, in
+                                the flow's report of the routed top), and the chip's tree and
+                                the port budgets stand as they are.
+Power                           Lower full-load power (1.2 run record). The power views are
+                                new.
+Layout                          New GDS, netlist and SPEF of both levels, with spare groups
+                                for a change in metal alone (section 9.1).
+==============================  ==============================================================
+
+9.1 Spare cells
+---------------
+
+Each level holds spare groups: 40 in the tile on a grid of about 14.4 by
+15.2 um over the core, and 8 in one row along the top's logic band, clear of
+the SRAMs by 6 um. A group holds a NAND2x1, a NOR2x1, two INVx1, an
+AOI22x1, an OAI22x1, a BUFx2 and an SDFHx1, all of regular threshold, and a
+tie-high and a tie-low cell of its own. Each gate's inputs are tied at their
+level of least leakage at TT (the NAND2 and the buffer low, the others
+high), and every input of the flop, its clock included, is tied low. The
+gates, the tie cells and the tie nets are ``dont_touch``. A change in metal
+must clear that on a tie net before it disconnects a spare input from it.
+The flops are outside every scan chain and clock tree. A group is named
+``spare_ROW_COLUMN``, row 0 at the south, and its cells
+``spare_ROW_COLUMN_KINDN``.
+
+.. include:: spares_1_2.rst

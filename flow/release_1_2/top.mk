@@ -47,3 +47,30 @@ $(TOP)/cts.odb: $(TOP)/latency.odb $(TOP_SDC) $(TOP_TILE_LIB_FF) flow/release_1_
 	$(TOP_ENV) $(call run_pnr,flow/release_1_2/top/cts.tcl,$(TOP)/cts.log)
 	@cat $(TOP)/cts_slack.rpt
 endif
+
+# ---------------------------------------------------------------------------
+# Netlist power of the 1.2 levels
+# ---------------------------------------------------------------------------
+
+# The 1.1 bench's three windows on the 1.2 netlists, as check-power-eco runs
+# them on the 1.1 netlists
+POWER_1_2 = $(ECO_POWER) POWER=$(BUILD)/power_1_2 POWER_TOP_NETLIST=$(TOP12)/final.v \
+            POWER_TILE_NETLIST=$(TILE12)/final.v POWER_TOP_SPEF=$(TOP12)/final.spef \
+            POWER_TILE_SPEF=$(TILE12)/route.spef
+
+.PHONY: check-power-1-2 check-sram-idle-1-2
+
+check-power-1-2:
+	$(MAKE) --no-print-directory check-power $(POWER_1_2)
+
+check-sram-idle-1-2:
+	$(MAKE) --no-print-directory check-sram-idle $(POWER_1_2)
+
+# Clock-gated flop share and SLVT share of the 1.2 levels, the spare flops
+# counted as ungated
+.PHONY: check-cells-1-2
+
+check-cells-1-2:
+	$(PYTHON) scripts/check_cells.py --tile-netlist $(TILE12)/final.v --tile-def $(TILE12)/final.def \
+	  --tile-lef $(TILE12)/gv_tile.lef --top-netlist $(TOP12)/final.v --top-def $(TOP12)/final.def \
+	  --sram-lef $(TOP_SRAM_LEF) --cell-lefs $(FLOW_HOME)/platforms/asap7/lef

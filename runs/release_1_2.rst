@@ -1,0 +1,291 @@
+..
+   ---------------------------------------------------------------------------
+   release_1_2.rst    Release 1.2 runs: CI, power split, levers, spares
+   ---------------------------------------------------------------------------
+
+========================
+Release 1.2 run record
+========================
+
+1. What was run
+===============
+
+Release 1.2 is a new layout of both levels of the 1.1 function with lower
+full-load power and spare cells. The runs below were made in the working
+tree of commits f3a5663 to 32ab430 with ``THREADS=8`` unless a row says
+otherwise, on a machine of 15 cores and 48 GB. The trial layouts of the tile
+ran in build folders of their own with three or four threads, each with a
+settings file that sources ``flow/release_1_2/tile/settings.tcl`` and
+overrides the keys named in section 4. A trial repeated at eight threads in
+the project's build folder gave the same tree, slack and power (sections 4
+and 5). Each tile power figure is the sign-off command's ``power`` check of
+``signoff/gv_tile_1_2.toml`` (``--only power``) on that layout: the tile
+bench's own full-load window, 5,794 to 19,394 ns, at TT.
+
+The whole sign-off runs of the 1.2 levels and the release have not been run
+(section 10).
+
+2. CI
+=====
+
+CI no longer repeats the 1.0 and 1.1 function checks and flows.
+``check-release-inputs`` compares every input of their builds and checks
+with ``runs/release_inputs.sha256``: 176 files, 11 folders that the build
+reads whole, and the versions of the five tools, kept as hashes. It fails
+on a changed file, on a new file in one of the folders and on another tool
+version, each of which was tried once in a clone (a byte added to an RTL
+file, a bench file added under ``tb/``, another synthesis version given).
+``make signoff`` still rebuilds 1.0 and 1.1 and checks them against
+``runs/release_1_0.sha256`` and the new ``runs/release_1_1.sha256`` (12
+files, written from the release 1.1 rebuild, and equal to this tree's
+rebuild). A fingerprint file with one hash changed fails that check.
+
+Until the 1.2 levels are complete, CI runs the function checks and the flow
+of the 1.1 levels alone: the 1.0 base layouts, the ECO stages, their early,
+layout, frozen and project checks. The top's mutant check runs beside the
+tile's design checks and the flow, and the top's bench and coverage check
+beside the layout and project checks. Every step's time and the peak memory
+of its largest process are written to ``build/ci_times.txt``. The times of
+the CI run are given in section 8.
+
+A first CI run in a clean clone ended after 12 minutes, when the top's
+mutant build was killed for memory (Verilator, signal 9) while trial
+layouts and other simulations of this work ran beside it on the same
+machine. Nothing of size may run beside CI's first phase.
+
+3. Power split of 1.1
+=====================
+
+The split of the 1.1 full-load window by unit and class is recorded in
+``power_split_1_1.rst``. In one tile in the top's window the flops' own
+clock pins draw 5.30 mW, the tree buffers 4.95 mW, combinational logic 5.82
+mW (of which 1.12 mW in 2,106 repair buffers), flop data 2.53 mW, the
+clock gates 1.31 mW and the hold buffers 0.11 mW, with 0.02 mW of leakage in
+all. The tree has 779 buffers, all LVT, 194 of them BUFx12f at the leaves
+and 92 of the 187 gates are ICGx8DC. The tile's own sign-off window gives
+19.71 mW with the same shape (clock group 6.17 mW).
+
+The levers were chosen from this split as follows, each measured against
+the run that it changes (section 4). The expected savings were estimated
+from the split ahead of each trial and were not written into the
+repository before the trials ran.
+
+================================  ==================================  ==============  ===================
+Lever                             Reason in the split                 Expected        Measured (tile)
+================================  ==================================  ==============  ===================
+Larger leaf clusters              tree buffers 4.95 mW, 779 cells     -0.5 to -1 mW   -0.99 mW (A)
+Smaller tree cells                internal power of BUFx12f leaves    -0.5 mW         +0.40 mW alone (B),
+                                                                                      -1.57 mW with the
+                                                                                      40 ps skew limit (N)
+Skew limit at 40 ps               levels added to balance branches    not estimated   see section 4
+Gates capped at x4                92 ICGx8DC                          -0.3 mW         +0.34 mW (E)
+Power recovery                    combinational 5.82 mW               -0.5 mW         +0.07 mW (F)
+Price on power in placement       clock wires 18 mm                   -0.3 mW         -0.14 mW (D)
+Clock nets' rule on all levels    coupling of the clock wires         -0.1 mW         +0.02 mW (I)
+Fewer hold cells                  hold buffers 0.11 mW                under 0.05 mW   not tried
+RVT tree cells                    leakage 0.02 mW in all              under 0.01 mW   not tried
+================================  ==================================  ==============  ===================
+
+Hold buffers and leakage are too small to move the figure, so the plan's
+hold and threshold levers were not tried. Power recovery was taken back by
+the repair itself, which found that it cost slack.
+
+4. Tile trials
+==============
+
+The first 1.2 tile (commit e499e70 settings: the 1.1 outline, the sample
+registers at their pins and 40 spare groups, the released tree settings)
+routed at +12.0 ps setup and +9.3 ps hold and drew 18.86 mW. Its global
+route first missed setup by 52.8 ps on ``smp_data[2]``: the placer had left
+the sample register 90 um from its pin, and hold buffers at the far end
+slowed the wire. 13 of the 96 sample registers lay more than 30 um from
+their pins, in the 1.0 placement as well. A 1.2 step before the tree now
+moves each sample register beside its port's input buffer.
+
+The trials are listed in the following table. Each row changes the keys
+named from the first tile's settings (clusters of 20 within 30 um, BUFx4,
+BUFx8 and BUFx12f, skew limit 25 ps). Rows J to L ran with a trial RTL
+change (section 6). Power is the tile's sign-off power in its own window.
+
+====  ========================================  ====  =====  =============  ======  =========  =====  =====
+Run   Keys changed                              Leaf  Tree   Latency (ps)   Skew    Tree (mW)  Power  Setup
+====  ========================================  ====  =====  =============  ======  =========  =====  =====
+base  none                                      378   439    257 to 275     17.9    3.86       18.86  +12.0
+A     clusters 32, 40 um                        238   283    250 to 266     15.6    2.90       17.87  +6.4
+B     BUFx4, BUFx6f, BUFx8; root BUFx12f        853   955    290 to 305     14.4    4.39       19.25  +6.3
+C     A and B                                   369   457    284 to 300     16.2    2.83       17.91  +10.2
+D     price on power 1 in placement             382   479    261 to 284     23.5    3.69       18.72  +9.6
+E     A, gates up to x4                         458   591    273 to 287     14.0    4.35       18.21  +12.4
+F     A, power recovery at 50 ps                238   283    250 to 266     15.6    2.90       17.94  +13.9
+A2    clusters 40, 50 um                        414   486    272 to 281     9.5     3.76       18.74  +8.4
+A3    clusters 48, 60 um                        380   443    276 to 291     14.7    3.31       18.22  +9.5
+G     A, slew aim 70 ps                         470   569    274 to 286     11.6    4.07       18.98  +7.7
+G2    A2, slew aim 70 ps                        412   494    274 to 287     13.2    3.48       18.44  +11.3
+H     A, BUFx6f added                           461   572    272 to 283     10.5    3.73       18.62  +9.8
+I     A, rule on all clock levels               238   283    250 to 266     15.6    2.88       17.89  +12.7
+J     A, skew 40 ps (trial RTL)                 256   318    250 to 282     32.3    2.63       17.48  +7.8
+K     A, skew 55 ps (trial RTL)                 256   318    250 to 282     32.3    2.63       17.48  +7.8
+L     skew 55 ps (trial RTL)                    359   425    249 to 280     30.8    2.93       17.76  +9.6
+N     A, skew 40 ps, BUFx4 and BUFx8 only       307   350    see below      41.1    2.27       17.29  +9.3
+====  ========================================  ====  =====  =============  ======  =========  =====  =====
+
+Leaf and tree count the tree builder's leaf buffers and all its buffers of
+``clk``. Latency and skew are the builder's estimates after the tree, setup
+the flow's at SS on the routed tile.
+
+The tree's power did not follow the settings smoothly. With the released
+skew limit of 25 ps, the builder kept about 56 ps back for routing and
+balanced the gated branches with extra levels, and the same clusters on a
+netlist a few gates apart (the trial RTL) took 635 buffers. From a limit
+of 40 ps the tree held at one shape. Within the trees, the buffers' own
+power followed the count of BUFx12f leaf drivers (A 207, 1.22 mW; K 63,
+0.85 mW). Run N drops BUFx12f from the tree cells, and the tree's own
+power fell to 0.66 mW in 260 BUFx4, with the tree's switching power about
+as before. N's settings are the committed ones. Rebuilt at eight threads in
+the project's build folder they gave the same 307 leaf buffers, the same
+routed slack and 17.292 mW.
+
+5. The 1.2 tile
+===============
+
+The committed tile (commit 32ab430) is compared with 1.1 in the following
+table. Power is split by the same classes as in section 3, from the sign-off
+command's per-instance power of the tile's own window.
+
+=========================  ==============  ==============  ==============
+Figure                     1.1 release     1.2 first       1.2 (N)
+=========================  ==============  ==============  ==============
+Power, own window (mW)     19.711          18.858          17.292
+Tree buffers (mW)          4.886 (779)     3.860 (439)     2.268 (350)
+Clock gates (mW)           1.287 (187)     1.574 (187)     1.579 (187)
+Flops (mW)                 7.777           7.777           7.750
+Combinational (mW)         2.453           2.479           2.457
+Other buffers (mW)         3.204           3.059           3.083
+Hold buffers (mW)          0.104 (1,352)   0.107 (1,190)   0.154 (1,722)
+Setup at SS (ps)           +6.1 (1)        +12.0           +9.3
+Hold at FF (ps)            +9.2 (1)        +9.3            +9.1
+Tile latency SS / FF (ps)  258.6 / 151.8   242.1 / 141.3   253.2 / 145.2
+Routed utilization         70.9%           69%             70%
+Router violations          0               0               0
+Spare cells                none            400 (40 grp.)   400 (40 grp.)
+=========================  ==============  ==============  ==============
+
+(1) From the sign-off of the 1.1 release. The 1.2 slacks are the flow's own
+on the extracted routed tile, at one corner a session.
+
+The clock group of the tile, tree buffers and gates, falls from 6.17 to
+3.85 mW. The spare groups add 43.2 um2, half a point of utilization
+(``check-spares-tile-1-2``: PASS, 40 groups of 10 cells, 0.99% of the tile's
+own cells). The released floorplan check fails the 1.2 tile on its chain
+coverage (6,295 stitched of 6,335 scan registers, the 40 spare flops off
+the chains), and ``check_floorplan_1_2.py`` passes it with the spare flops
+taken out of the coverage. With a spare list that leaves the flops out it
+fails the same way.
+
+6. A trial RTL change, not kept
+===============================
+
+The split showed the violation counters of the slots clocked in every cycle
+of the window with no data switching (192 registers, 0.33 mW in the 1.1
+tile). A trial patch gave each slot's capture and violation counter a gate
+of its own, shut while the counter is saturated. In the tile's own window
+it changed the flops' power by -0.08 mW against 12 more gates, because the
+counters there were not saturated but idle, and a gate that follows the
+increment itself would put the slot's one-cycle evaluation ahead of a gate
+latch. The tree of the same run took 635 buffers and 19.50 mW, which led to
+the skew limit of section 4. The patch was dropped, and the 1.2 RTL is that
+of 1.1.
+
+7. Top
+======
+
+The 1.2 top runs the released top rules with the 1.2 folder, settings, RTL
+and tile views. Two 1.2 steps join them. The spare groups go in ahead of
+the trees, 8 in one row along the logic band (80 cells, 8.6 um2). The
+trees are then delayed at their root: the tree balances the top's registers
+against the tiles' insertion delay, so the faster 1.2 tile brought every
+register of the top earlier (520.8 against 545.1 ps in the tree stage's
+estimate at SS). The step tries each LVT buffer at the root and keeps the
+one that brings the mean arrival nearest to 1.1's estimate. With RVT cells
+the routed top met 1.1 at SS and missed it by 8.4 ps at FF, because the
+RVT buffer slows more from FF to SS than the tile's LVT tree. The repair on
+the trees runs a 1.2 copy of the released script, which could not put a
+second delay buffer ahead of a tile clock pin whose net was held; 1.1 never
+needed one there.
+
+The routed 1.2 top with the committed tile is compared with 1.1 in the
+following table, in the flow's own routed reports at one corner a session.
+
+==============================  ==============  ==============
+Figure                          1.1 (flow)      1.2 (flow)
+==============================  ==============  ==============
+Setup at SS                     +0.8 ps         +10.5 ps
+Hold at FF                      +10.3 ps        +4.6 ps
+Top registers' mean, SS         542.8 ps        547.2 ps
+Top registers' mean, FF         338.2 ps        337.4 ps
+Root delay cells                none            one BUFx4
+Router violations               0               0
+Floorplan check                 pass            pass (spares off the chains)
+==============================  ==============  ==============
+
+The sign-off of 1.1 read the top's latency 5.8 and 6.1 ps later than the
+flow at SS and FF, and setup +9.1 ps. The 1.2 top's sign-off has not run.
+
+8. Netlist power and cell mix of the 1.2 levels
+===============================================
+
+``make check-power-1-2`` ran the top bench's three windows on the flat 1.2
+netlists, with the 1.1 bench, at TT with the extracted parasitics of both
+levels, as ``check-power-eco`` does for 1.1. Every window's run printed
+BENCH PASS on the 1.2 netlists. The figures are listed in the following
+table, in mW. The SRAMs rest on their typical-only model, so the totals are
+estimates.
+
+=======================  ==========  ==========  ========
+Figure                   1.1         1.2         Target
+=======================  ==========  ==========  ========
+Standard cells, full     164.675     145.166     <= 148
+Clock group, full        51.585      33.039      <= 42
+Each tile, full          19.98       17.55 to    --
+                                     17.58
+Top's own cells, full    4.676       4.635       --
+Idle, of full            2.4%        1.9%        <= 15%
+Two tiles, of full       26.9%       26.6%       <= 35%
+=======================  ==========  ==========  ========
+
+``make check-sram-idle-1-2`` passed: no SRAM enable in the idle window.
+``make check-cells-1-2`` passed with the spare flops counted as ungated:
+99.0% of the tile's 6,345 flops and 92.8% of the top's 1,680 are gated
+(98.8% of the block), and no cell is SLVT. The whole target took 3 minutes.
+
+9. Added tests
+==============
+
+The benches are locked at their 1.1 state, so the new tests are new files
+in ``tests/extra``, run by ``make check-extra`` on the 1.1 RTL in the
+simulator (7 s). The tile test drives changing samples with ``smp_valid``
+low and checks that every leaf register of the sample input holds, and
+loads when ``smp_valid`` is high. It reads the leaf registers inside the
+tile, so it cannot be a sign-off bench, and the surviving sign-off mutant
+(leaf 2's enable stuck at 1) stays a survivor there. The top test covers a
+ring reset in each cycle of the retry while the answer travels to
+``ring_out`` (the specification's loss window, lost exactly in it), a core
+reset at 46 positions around a LOG_LOST read, and a ring write of LOG_LOST
+swept over 16 clk offsets of a bank move. Seven broken copies of the RTL
+each fail their test with the stated message: leaf 2 or leaf 0 enable stuck
+at 1, leaf 1 stuck at 0, the 1.0 ring node, the hold given up at the
+answer's last word, the hold cleared by a ring reset instead of a core
+reset, and an addition that wins over a LOG_LOST write. A write that keeps
+the addition of its own edge looks, at the ports, like a write one cycle
+earlier, and passes.
+
+10. Not run
+===========
+
+- The whole sign-off runs of ``signoff/gv_tile_1_2.toml`` and
+  ``signoff/gavial_cdc_1_2.toml``, so the 1.2 levels are not signed off and
+  their goals (tile 17.6 mW, top 161 mW, the top's latency within 5 ps of
+  1.1, the frozen outline and pins) are not judged by the command.
+- Equivalence, scan, reset, flat timing and the drop map on the 1.2
+  netlists.
+- ``make signoff``, ``make release`` and ``make views`` for 1.2.

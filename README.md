@@ -15,7 +15,19 @@ ring.
 ## Status
 
 The current version is 1.1, released by the commit that adds
-`runs/release_1_1.rst`. Version 1.0 stays buildable by make.
+`runs/release_1_1.rst`. Version 1.0 stays buildable by make. Release 1.2,
+a new layout of the 1.1 function with lower full-load power and spare
+cells, is in progress and is not signed off.
+
+**Release 1.2, in progress.** Both 1.2 levels build from the 1.1 sources
+through detailed routing and GDS with their own settings and steps
+(`flow/release_1_2`), while `rtl/`, `tb/` and `flow/` stay as released.
+The 1.2 tile draws 17.29 mW in its own full-load window against 19.71 mW
+for 1.1 and the goal of 17.6 mW, from a clock tree of 350 buffers in place
+of 779. Both levels hold spare groups (40 in the tile, 8 at the top), and
+the top delays its clock at the root so that its registers' latency stays
+that of 1.1. The whole sign-off runs of the 1.2 levels have not been made,
+so none of their goals is judged yet. The record is `runs/release_1_2.rst`.
 
 **Release 1.1, signed off at both levels.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
@@ -49,6 +61,34 @@ The open items are listed below.
 **RTL freeze** is declared at commit 8354369. One change to `rtl/` came after
 it, with its failing test named in its commit (f4cbbe9): the merge is held
 in the BIST finish cycle.
+
+## Release 1.2 targets and results so far
+
+The tile figures come from the sign-off command's power check and the
+flow's own reports of the layouts of commit 32ab430, the top figures from
+the flow's own reports of the same commit and from the project's netlist
+power and cell-mix checks on both 1.2 netlists (`make check-power-1-2`,
+`check-sram-idle-1-2`, `check-cells-1-2`; `runs/release_1_2.rst`, sections
+5 and 7). None comes from a whole sign-off run, so none is signed off. The
+power figures rest on the SRAM's typical-only model and are estimates where
+they include the SRAMs.
+
+| Target                                           | Goal                  | Tile (gv_tile_1_2)      | Top (gavial_cdc_1_2)    |
+|--------------------------------------------------|-----------------------|-------------------------|-------------------------|
+| Whole sign-off run                               | SIGNOFF PASS          | not run                 | not run                 |
+| Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.29 mW (1.1: 19.71)   | --                      |
+| Tile clock group (tree buffers and gates)        | --                    | 3.85 mW (1.1: 6.17)     | --                      |
+| Top sign-off power, full load                    | <= 161 mW             | --                      | not run                 |
+| Standard-cell power in the top's full load       | <= 148 mW             | 17.55 to 17.58 mW a tile | 145.2 mW (1.1: 164.7)  |
+| Clock group, both levels, top's full load        | <= 42 mW              | --                      | 33.0 mW (1.1: 51.6)     |
+| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 1.9% / 26.6%            |
+| SRAM enable in the idle window                   | never                 | --                      | never                   |
+| Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.8% (block 98.8%)     |
+| Top registers' mean clock arrival, SS / FF       | within 5 ps of 1.1    | --                      | +4.4 / -0.8 ps (flow)   |
+| Setup at SS / hold at FF (flow, routed)          | >= 0                  | +9.3 / +9.1 ps          | +10.5 / +4.6 ps         |
+| Outline, pins and pin order                      | equal to 1.1          | die as 1.1, frozen check not run | frozen check not run |
+| Spare cells                                      | about 1% of own cells | 40 groups, 400 cells, 0.99% | 8 groups, 80 cells  |
+| Router violations                                | 0                     | 0                       | 0                       |
 
 ## Release 1.1 targets and results
 
@@ -131,6 +171,50 @@ the top's run from netlist activity, `runs/closure.rst`). The top counts each
 tile at that power and each SRAM at 2.5 mW.
 
 ## What is closed and what is open
+
+Release 1.2, closed so far:
+- CI checks the inputs of the 1.0 and 1.1 builds and checks against a
+  committed manifest (`runs/release_inputs.sha256`) in place of repeating
+  their function checks and flows, and runs those of the current release
+  (still 1.1) with the top's mutant check beside the tile's checks and the
+  flow. The 1.1 layouts have fingerprints of their own
+  (`runs/release_1_1.sha256`). `make signoff` still rebuilds both and
+  checks them; `make signoff-1-1` and `make release-1-1` re-sign 1.1.
+- The 1.1 full-load window split by unit and class for one tile and the top
+  (`runs/power_split_1_1.rst`).
+- The 1.2 flow of both levels: the 1.1 outline and pins, the sample
+  registers beside their pins, 40 spare groups in the tile and 8 at the
+  top with their check (`check_spares.py`), a clock tree of BUFx4 and BUFx8
+  at a 40 ps skew limit in clusters of 32, and a delay at the top's clock
+  root that keeps the 1.1 latency. Ten other levers were tried and
+  recorded, and a trial RTL change was dropped (`runs/release_1_2.rst`).
+- Sign-off configurations of both 1.2 levels with the goals of the job and
+  the outline and pins held to the routed 1.1 databases.
+- The project's netlist power of the 1.2 levels in the top bench's
+  windows: 145.2 mW of standard cells at full load (target 148 mW), a clock
+  group of 33.0 mW (target 42 mW), idle 1.9% and two tiles 26.6%, no SRAM
+  enable in the idle window, and 99.0% and 92.8% gated flops with the
+  spare flops counted as ungated (`runs/release_1_2.rst`, section 8).
+- Added tests in `tests/extra` (`make check-extra`): every leaf of the
+  tile's sample input holds with `smp_valid` low, and at the top a ring
+  reset in the answer's loss window, a core reset around a LOG_LOST read
+  and a LOG_LOST write on a bank move. Each fails on its broken copy of the
+  RTL. They are not sign-off benches, and extra benches would not count at
+  a release in any case.
+
+Release 1.2, open:
+- The whole sign-off runs of both 1.2 levels and every goal they judge:
+  the tile's 17.6 mW and the top's 161 mW in the sign-off's own power, the
+  top's latency at sign-off, the frozen outline and pins, and the project
+  checks on the 1.2 netlists that have not run (equivalence, scan, reset,
+  flat timing, drop map). `make signoff`, `make release` and `make views`
+  of 1.2, the 1.2 integration views and the tag.
+- CI still runs the 1.1 levels. It moves to the 1.2 levels once they are
+  signed off, with the 1.1 databases built for the frozen checks.
+- The tile mutant that holds leaf 2's enable at 1 still survives in the
+  sign-off's count. The added tile test catches it, but reads inside the
+  tile, which a sign-off bench may not.
+- The top's hold at FF is +4.6 ps in the flow's report, under 1.1's.
 
 Release 1.1, closed:
 - The specification of the change and how 1.0 differs (`doc/interface.rst`
@@ -273,26 +357,38 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's unit tests, then the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels (the top's mutant check
-needs about 25 GB at its peak, so nothing runs beside it), and then the
-flow of both levels from RTL through detailed routing to GDS with
-the floorplan checks, the sign-off command's early check and its layout
-checks (unconstrained endpoints, constraints that match nothing, macros,
-supplies, unrouted nets, router violations and slack, each failing unless
-`signoff/pending` lists it), the equivalence of each level's routed netlist
-to the RTL, the cell-mix and routed floorplan checks, and the scan and
-reset simulations of the routed netlists.
+It checks the inputs of the 1.0 and 1.1 builds and checks against
+`runs/release_inputs.sha256` (sources, benches, cases, the 1.1 patch,
+scripts, settings, constraints, configurations, release fingerprints and
+tool versions) instead of repeating their function checks and flows, whose
+inputs are then the released ones. It does not check this README, `doc/`,
+`runs/` apart from the fingerprints, `signoff/pending` or the current
+release's sequences in `signoff/current.mk`, which are not inputs of those
+builds. It then runs the current release's levels, which are the 1.1
+levels until the 1.2 levels are signed off: the patched model's unit tests,
+the sign-off command's lock, design, bench, coverage and mutant checks of
+both 1.1 levels, and the flow from RTL through detailed routing to GDS (the
+1.0 base layouts and the ECO stages) with the floorplan checks, the
+fingerprint checks, the sign-off command's early check and its layout and
+frozen checks (unconstrained endpoints, constraints that match nothing,
+macros, supplies, unrouted nets, router violations and slack, each failing
+unless `signoff/pending` lists it), the equivalence of each level's netlist
+to the patched RTL, the cell-mix and routed floorplan checks, and the scan
+and reset simulations of the netlists. The top's mutant check needs about
+25 GB at its peak, so it runs beside the tile's checks and the flow alone,
+and the top's bench and coverage check beside the layout and project
+checks. Each step's time goes to `build/ci_times.txt`.
 
 `make signoff`, outside CI, builds both 1.0 levels from `rtl/` and `flow/`,
 checks them against the release fingerprints, applies the 1.1 patch and
-ECO stages, runs the whole sign-off of the 1.1 tile and then of the 1.1 top
-(two checks at a time, for memory) with `--record`, and then the project's
-checks on the 1.1 levels. `make release` runs the same sequence with
-`--release` in place of `--record`. `make signoff-1-0` and
-`make release-1-0` run the 1.0 sequence: the whole sign-off of both 1.0
-levels and every project check, including netlist power, flat timing and
-the drop map.
+ECO stages, checks the 1.1 layouts against theirs, runs the whole sign-off
+of the 1.1 tile and then of the 1.1 top (two checks at a time, for memory)
+with `--record`, and then the project's checks on the 1.1 levels. Until the
+1.2 levels are signed off, it is `make signoff-1-1`. `make release` runs
+the same sequence with `--release` in place of `--record`. `make
+signoff-1-0` and `make release-1-0` run the 1.0 sequence: the whole
+sign-off of both 1.0 levels and every project check, including netlist
+power, flat timing and the drop map.
 
 | Target               | Result                                                     |
 |----------------------|------------------------------------------------------------|
@@ -316,8 +412,19 @@ the drop map.
 | `make eco-top`       | the top ECO on the routed 1.0 top, in `build/gavial_cdc_eco/` |
 | `make check-release-1-0` | rebuilt 1.0 layouts against the release fingerprints   |
 | `make project-checks-eco` | the project's checks that run on the 1.1 levels       |
-| `make signoff`       | 1.0 rebuild and check, ECO, whole sign-off of the 1.1 levels |
-| `make release`       | `make signoff` with the release bars                       |
+| `make check-release-inputs` | the 1.0 and 1.1 inputs against their manifest       |
+| `make check-release-1-1` | rebuilt 1.1 layouts against the release fingerprints   |
+| `make signoff-1-1`   | 1.0 rebuild and check, ECO, 1.1 check, whole sign-off of the 1.1 levels |
+| `make release-1-1`   | `make signoff-1-1` with the release bars                   |
+| `make signoff`       | the current release's sign-off, now `make signoff-1-1`     |
+| `make tile-1-2`      | the 1.2 tile from the 1.1 RTL to GDS and views, in `build/gv_tile_1_2/` |
+| `make top-1-2`       | the 1.2 tile and then the 1.2 top, in `build/gavial_cdc_1_2/` |
+| `make check-tile-1-2`, `check-routed-tile-1-2`, `check-top-1-2` | floorplan checks of the 1.2 levels, spare flops off the chains |
+| `make check-spares-tile-1-2`, `check-spares-top-1-2` | spare groups against the settings |
+| `make check-power-1-2` | the bench's three power windows on the 1.2 netlists      |
+| `make power-split-1-1` | the 1.1 full-load window split by unit and class         |
+| `make check-extra`   | the added benches on the 1.1 RTL and its broken copies     |
+| `make release`       | `make signoff` with the release bars, now `make release-1-1` |
 | `make signoff-1-0`   | all of the 1.0 checks and the whole sign-off of both 1.0 levels |
 | `make release-1-0`   | `make signoff-1-0` with the release bars, records unchanged |
 | `make views`         | hand-off views of both levels and their check              |
@@ -337,9 +444,11 @@ commit adds records only; CI on it runs when it lands.
 | `tb/`          | tile and top benches, models of the SRAM and clock gate   |
 | `model/`       | Python reference model and case generator                 |
 | `tests/cases/` | generated tile cases                                      |
+| `tests/extra/` | benches added after the 1.1 bench was locked              |
 | `constraints/` | SDC per level and mode                                    |
 | `flow/`        | floorplan, grid, scan, placement, tree and routing scripts |
 | `flow/eco/`    | release 1.1 ECO stages on the routed 1.0 databases        |
+| `flow/release_1_2/` | release 1.2 settings, steps and make rules of both levels |
 | `eco/`         | release 1.1 patch of the RTL, benches and model           |
 | `tools/`       | tool names, the synthesis script and hooks                |
 | `signoff/`     | sign-off configuration, locked limits and pending list    |
