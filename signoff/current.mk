@@ -6,7 +6,7 @@
 # their checks stay in signoff.mk, whose inputs the release manifest holds,
 # so this file may change from release to release.
 
-.PHONY: ci ci-phase-mutants ci-phase-bench ci-mutants ci-tile-design ci-flow ci-top-design signoff release
+.PHONY: ci ci-phase-flow ci-phase-bench ci-mutants ci-tile-design ci-flow ci-top-design signoff release
 
 # ---------------------------------------------------------------------------
 # Step times
@@ -28,36 +28,35 @@ ci_step         = /usr/bin/time -a -o $(CI_TIMES) -f "$(1)  %e s  %M kB" \
 # the current release's levels.
 #
 # The top's mutant check builds the mutated top with all eight tiles (17 GB)
-# while two proofs of its mutants run (12 and 14 GB), 43 GB together, and
-# its bench and coverage check builds the top's bench once more (up to
-# 17 GB). They run one after the other. The mutants run beside the flow
-# alone, which stays under 2 GB; the top's bench runs beside the tile's
-# design checks and then the layout and project checks.
+# while two proofs of its mutants run (13 and 12 GB), and used memory rose
+# to 45 to 47.5 GB of the machine's 47 GB at its peaks in two CI runs. It
+# therefore runs alone. Before it, the flow and the tile's design checks
+# run side by side (under 4 GB each); after it, the top's bench and coverage
+# check (up to 17 GB) runs beside the layout and project checks.
 ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(CI_TIMES)
 	$(call ci_step,check-model-eco)
 	$(call ci_step,check-release-inputs)
-	$(MAKE) --no-print-directory -j2 ci-phase-mutants
+	$(MAKE) --no-print-directory -j2 ci-phase-flow
+	$(call ci_step,ci-mutants)
 	$(MAKE) --no-print-directory -j2 ci-phase-bench
 	@echo "CI step times (step, wall time, peak of its largest process):"
 	@cat $(CI_TIMES)
 
-ci-phase-mutants: ci-mutants ci-flow-timed
-ci-phase-bench: ci-top-design ci-tile-design-layout
+ci-phase-flow: ci-flow-timed ci-tile-design-timed
+ci-phase-bench: ci-top-design ci-layout-checks
 
-.PHONY: ci-flow-timed ci-tile-design-layout ci-layout-checks
+.PHONY: ci-phase-flow ci-flow-timed ci-tile-design-timed ci-layout-checks
 
 ci-mutants: $(ECO_SRC)/applied.stamp
-	/usr/bin/time -a -o $(CI_TIMES) -f "top mutants  %e s  %M kB" \
-	  $(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
+	$(SIGNOFF) run signoff/gavial_cdc_eco.toml --only mutants --out $(SIGNOFF_OUT)/gavial_cdc_eco.mutants
 
 ci-flow-timed: $(ECO_SRC)/applied.stamp
 	$(call ci_step,ci-flow)
 
-ci-tile-design-layout:
+ci-tile-design-timed: $(ECO_SRC)/applied.stamp
 	$(call ci_step,ci-tile-design)
-	$(MAKE) --no-print-directory -j1 ci-layout-checks
 
 ci-tile-design:
 	$(SIGNOFF) run signoff/gv_tile_eco.toml --only $(DESIGN_CHECKS) --out $(SIGNOFF_OUT)/gv_tile_eco
