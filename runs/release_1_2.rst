@@ -182,6 +182,39 @@ the chains), and ``check_floorplan_1_2.py`` passes it with the spare flops
 taken out of the coverage. With a spare list that leaves the flops out it
 fails the same way.
 
+The routed 1.2 tile and top are drawn in ``doc/images/gv_tile_1_2_routed.png``
+and ``doc/images/gavial_cdc_1_2_routed.png``.
+
+5.1 Whole sign-off run of the tile
+----------------------------------
+
+A whole run of ``signoff/gv_tile_1_2.toml`` (``-j 4``, without
+``--record``) on the tile of commit 32ab430 took 1,537 s. It passed 28
+checks and failed one: the record check, because ``runs/signoff.csv`` had
+no row for ``gv_tile_1_2`` yet. The same run with ``--record`` took
+1,541 s, gave SIGNOFF PASS with 28 checks passed, and wrote its 18 figures
+to ``runs/signoff.csv`` (excerpt in ``signoff_gv_tile_1_2.txt``). Its main
+figures, the same in both runs, are listed in the following table.
+
+===============================  ====================  =====================
+Figure                           1.1 release run       1.2 whole run
+===============================  ====================  =====================
+Setup at SS / hold at FF         +6.1 / +9.2 ps        +8.4 / +8.6 ps
+Power, own full load             19.71 mW              17.29 mW (goal 17.6)
+Clock power                      6.17 mW               3.85 mW
+Clock skew / port skew           --                    45.1 / 23.4 ps
+Clock pin slew at TT             --                    39.6 ps (limit 60)
+Static drop, VDD                 0.378%                0.387% (limit 0.7%)
+Mutants, all / control           30/30, 19/20          30/30, 19/20
+Frozen pins, pin order, outline  --                    pass
+Goals                            6 of 6                3 of 3
+===============================  ====================  =====================
+
+The surviving control mutant is the one of 1.1: leaf 2's gate enable stuck
+at 1 (section 9). The structure check found no constant output beyond the
+12 listed ones, and the crossings check passed with the spare flops in the
+layout.
+
 6. A trial RTL change, not kept
 ===============================
 
@@ -282,10 +315,9 @@ earlier, and passes.
 10. Not run
 ===========
 
-- The whole sign-off runs of ``signoff/gv_tile_1_2.toml`` and
-  ``signoff/gavial_cdc_1_2.toml``, so the 1.2 levels are not signed off and
-  their goals (tile 17.6 mW, top 161 mW, the top's latency within 5 ps of
-  1.1, the frozen outline and pins) are not judged by the command.
+- A whole sign-off run of ``signoff/gavial_cdc_1_2.toml``, so the 1.2 top
+  is not signed off and its goals (161 mW, the latency within 5 ps of 1.1,
+  the frozen outline and pins) are not judged by the command.
 - Equivalence, scan, reset, flat timing and the drop map on the 1.2
   netlists.
 - ``make signoff``, ``make release`` and ``make views`` for 1.2.

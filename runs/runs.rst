@@ -42,6 +42,10 @@ signoff_gv_tile_eco (7)     gv_tile   eco       +6.1 (2)   0         +9.2      -
 signoff_gavial_cdc_eco (7)  top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
 release_gv_tile_eco (8)     gv_tile   eco       +6.1 (2)   0         +9.2      --        0      6,151 um2
 release_gavial_cdc_eco (8)  top       eco       +9.1 (2)   0         +9.5      --        0      1,745 um2
+release_1_2 (9)             gv_tile   route     +12.0 (3)  0         +9.3      0         0      6,048 um2
+release_1_2 (9)             gv_tile   route     +9.3 (3)   0         +9.1      0         0      6,086 um2
+release_1_2 (9)             gv_tile   route     +8.4 (2)   0         +8.6      0         0      6,053 um2
+release_1_2 (9)             top       route     +10.5 (3)  0         +4.6      0         0      1,789 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -71,6 +75,12 @@ working tree (``eco.rst``, sections 5 and 7). Both gave SIGNOFF PASS.
 of commit 305b80b, which rebuilt the same layouts as (7) from an empty
 ``build/``. Both gave SIGNOFF PASS with their record checks
 (``release_1_1.rst``).
+
+(9) Release 1.2 layouts (``release_1_2.rst``): the first 1.2 tile, the
+committed 1.2 tile of commit 32ab430 in the flow's report and in a whole
+sign-off run without ``--record`` (every check passed but the record), and
+the 1.2 top with that tile in the flow's report. Overflow is from the last
+global route of each.
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -26,8 +26,9 @@ The 1.2 tile draws 17.29 mW in its own full-load window against 19.71 mW
 for 1.1 and the goal of 17.6 mW, from a clock tree of 350 buffers in place
 of 779. Both levels hold spare groups (40 in the tile, 8 at the top), and
 the top delays its clock at the root so that its registers' latency stays
-that of 1.1. The whole sign-off runs of the 1.2 levels have not been made,
-so none of their goals is judged yet. The record is `runs/release_1_2.rst`.
+that of 1.1. The 1.2 tile gives SIGNOFF PASS in a whole sign-off run with
+`--record`, its goals included; the 1.2 top's whole run has not been made,
+so the top is not signed off. The record is `runs/release_1_2.rst`.
 
 **Release 1.1, signed off at both levels.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
@@ -64,19 +65,18 @@ in the BIST finish cycle.
 
 ## Release 1.2 targets and results so far
 
-The tile figures come from the sign-off command's power check and the
-flow's own reports of the layouts of commit 32ab430, the top figures from
-the flow's own reports of the same commit and from the project's netlist
-power and cell-mix checks on both 1.2 netlists (`make check-power-1-2`,
+The tile figures come from the whole sign-off run of the tile of commit
+32ab430 with `--record` (`runs/signoff_gv_tile_1_2.txt`). The top figures come from the flow's own
+reports of the same commit and from the project's netlist power and
+cell-mix checks on both 1.2 netlists (`make check-power-1-2`,
 `check-sram-idle-1-2`, `check-cells-1-2`; `runs/release_1_2.rst`, sections
-5 and 7). None comes from a whole sign-off run, so none is signed off. The
-power figures rest on the SRAM's typical-only model and are estimates where
-they include the SRAMs.
+5, 7 and 8). The 1.2 tile gives SIGNOFF PASS; the 1.2 top is not signed off. The power figures that include
+the SRAMs rest on their typical-only model and are estimates.
 
 | Target                                           | Goal                  | Tile (gv_tile_1_2)      | Top (gavial_cdc_1_2)    |
 |--------------------------------------------------|-----------------------|-------------------------|-------------------------|
-| Whole sign-off run                               | SIGNOFF PASS          | not run                 | not run                 |
-| Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.29 mW (1.1: 19.71)   | --                      |
+| Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | not run                 |
+| Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.29 mW (1.1: 19.71), goal passed | --         |
 | Tile clock group (tree buffers and gates)        | --                    | 3.85 mW (1.1: 6.17)     | --                      |
 | Top sign-off power, full load                    | <= 161 mW             | --                      | not run                 |
 | Standard-cell power in the top's full load       | <= 148 mW             | 17.55 to 17.58 mW a tile | 145.2 mW (1.1: 164.7)  |
@@ -85,8 +85,9 @@ they include the SRAMs.
 | SRAM enable in the idle window                   | never                 | --                      | never                   |
 | Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.8% (block 98.8%)     |
 | Top registers' mean clock arrival, SS / FF       | within 5 ps of 1.1    | --                      | +4.4 / -0.8 ps (flow)   |
-| Setup at SS / hold at FF (flow, routed)          | >= 0                  | +9.3 / +9.1 ps          | +10.5 / +4.6 ps         |
-| Outline, pins and pin order                      | equal to 1.1          | die as 1.1, frozen check not run | frozen check not run |
+| Setup at SS / hold at FF                         | >= 0                  | +8.4 / +8.6 ps (sign-off) | +10.5 / +4.6 ps (flow) |
+| Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.387%                  | not run                 |
+| Outline, pins and pin order                      | equal to 1.1          | pass (frozen)           | not run                 |
 | Spare cells                                      | about 1% of own cells | 40 groups, 400 cells, 0.99% | 8 groups, 80 cells  |
 | Router violations                                | 0                     | 0                       | 0                       |
 
@@ -189,7 +190,10 @@ Release 1.2, closed so far:
   root that keeps the 1.1 latency. Ten other levers were tried and
   recorded, and a trial RTL change was dropped (`runs/release_1_2.rst`).
 - Sign-off configurations of both 1.2 levels with the goals of the job and
-  the outline and pins held to the routed 1.1 databases.
+  the outline and pins held to the routed 1.1 databases. The 1.2 tile gives
+  SIGNOFF PASS in a whole run with `--record` (28 checks, goals 3 of 3,
+  frozen pins, pin order and outline; setup +8.4 ps, hold +8.6 ps, 17.29 mW,
+  drop 0.387%; `runs/signoff_gv_tile_1_2.txt`).
 - The project's netlist power of the 1.2 levels in the top bench's
   windows: 145.2 mW of standard cells at full load (target 148 mW), a clock
   group of 33.0 mW (target 42 mW), idle 1.9% and two tiles 26.6%, no SRAM
@@ -203,11 +207,10 @@ Release 1.2, closed so far:
   a release in any case.
 
 Release 1.2, open:
-- The whole sign-off runs of both 1.2 levels and every goal they judge:
-  the tile's 17.6 mW and the top's 161 mW in the sign-off's own power, the
-  top's latency at sign-off, the frozen outline and pins, and the project
-  checks on the 1.2 netlists that have not run (equivalence, scan, reset,
-  flat timing, drop map). `make signoff`, `make release` and `make views`
+- The whole sign-off run of the 1.2 top and every goal it judges: the
+  top's 161 mW in the sign-off's own power, the top's latency at sign-off,
+  its frozen outline and pins. The project checks on the 1.2 netlists that
+  have not run: equivalence, scan, reset, flat timing and the drop map. `make signoff`, `make release` and `make views`
   of 1.2, the 1.2 integration views and the tag.
 - CI still runs the 1.1 levels. It moves to the 1.2 levels once they are
   signed off, with the 1.1 databases built for the frozen checks.
