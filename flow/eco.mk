@@ -55,10 +55,14 @@ $(TILE_ECO)/synth.v: $(TILE_ECO)/synth.stamp
 	  $(call run_synth,$(SYNTH_SCRIPT),$(TILE_ECO)/synth.log)
 	@$(call synth_summary,$(TILE_ECO)/synth.log)
 
-# Increment and decode nets of the released netlist
+# Increment and decode nets of the released netlist. The search draws its
+# patterns in an order that follows Python's string hashing, which changes
+# from run to run, and one counter's increment then comes out in one of two
+# equal orders, each of which routes one via apart. The hash seed is fixed
+# at 3, which gives the order of the 1.1 release.
 $(TILE_ECO)/terms.tcl: $(TILE)/final.v flow/eco/find_terms.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/eco/find_terms.py --netlist $< $(addprefix --lib ,$(ECO_KIT_LIBS)) \
+	PYTHONHASHSEED=3 $(PYTHON) flow/eco/find_terms.py --netlist $< $(addprefix --lib ,$(ECO_KIT_LIBS)) \
 	  --counter 'captures=g_slot\[(\d+)\]\.u_slot\.captures\[(\d+)\]\$$.*' \
 	  --counter 'violations=g_slot\[(\d+)\]\.u_slot\.violations\[(\d+)\]\$$.*' \
 	  --counter 'drops=u_event_queue\.g_pending\[(\d+)\]\.drops\[(\d+)\]\$$.*' \
