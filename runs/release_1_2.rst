@@ -48,10 +48,52 @@ beside the layout and project checks. Every step's time and the peak memory
 of its largest process are written to ``build/ci_times.txt``. The times of
 the CI run are given in section 8.
 
-A first CI run in a clean clone ended after 12 minutes, when the top's
-mutant build was killed for memory (Verilator, signal 9) while trial
-layouts and other simulations of this work ran beside it on the same
-machine. Nothing of size may run beside CI's first phase.
+CI was run as ``.ci/run`` runs it, in clean clones with an empty home, four
+times on this machine.
+
+- The first run ended after 12 minutes, when the top's mutant build was
+  killed for memory (Verilator, signal 9) while trial layouts and other
+  simulations of this work ran beside it.
+- The second (commit 32ab430, the mutants beside the tile's design checks
+  and the flow) passed in 3,434 s. Used memory, sampled every 20 s, rose to
+  45.9 GB while the top's mutant check held a Verilator build of 17 GB and
+  two proofs of 13.5 and 12 GB.
+- The third (commit d95668c, the mutants beside the flow alone) passed in
+  3,192 s. Used memory rose to 47.5 GB with only the mutant check running,
+  so from then on it runs alone.
+- The fourth (commit 209b4f0, the sequence below) failed at
+  ``check-release-1-1``: the 1.1 tile rebuilt one via apart from the
+  release in 5 of the 12 files. The ECO's term search draws its patterns in
+  an order that follows Python's string hashing, and the OR of one
+  counter's increment came out in the other of its two equal orders. Of 13
+  hash seeds tried, 3, 7, 8 and 10 gave the release's order. The search now
+  runs at ``PYTHONHASHSEED=3`` (commit 818a062), which a clean clone
+  rebuilt equal to both releases' fingerprints.
+
+The steps of the fourth run are listed in the following table, in the order
+in which they ran. The steps of one phase run side by side.
+
+=======  ========================================  ========  ===========
+Phase    Step                                      Time (s)  Peak (GB)
+=======  ========================================  ========  ===========
+0        patched model tests                       0.4       0.02
+0        release inputs against the manifest       0.9       0.1
+1        flow: 1.0 base, floorplan checks, ECO     272       1.5
+1        tile design, bench, coverage, mutants     313       3.8
+2        top mutants, alone                        2,259     17.3 (1)
+3        top lock, design, bench, coverage         796       4.5
+3        early checks of both 1.1 levels           115       0.9
+3        layout and frozen checks of both levels   480       6.5
+3        fingerprints of 1.0 and 1.1               24        0.1
+=======  ========================================  ========  ===========
+
+(1) Largest single process. Used memory of the whole machine rose to 47.2 GB.
+
+The project checks that follow the fingerprints took 92 s in the third run
+(equivalence 75 s, the rest under 6 s each). With them, the sequence takes
+about 3,370 s (56 minutes): within the 70 minutes, and over the 30-minute
+aim because the top's mutant check alone takes 38 minutes and needs the
+machine to itself.
 
 3. Power split of 1.1
 =====================
