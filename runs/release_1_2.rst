@@ -69,6 +69,11 @@ times on this machine.
   hash seeds tried, 3, 7, 8 and 10 gave the release's order. The search now
   runs at ``PYTHONHASHSEED=3`` (commit 818a062), which a clean clone
   rebuilt equal to both releases' fingerprints.
+- The fifth (commit e8bbc16, the sequence below) passed in 3,173 s (53
+  minutes). Used memory rose to 47.7 GB while the top's mutant check ran
+  alone. Its steps took 267 s (flow), 306 s (tile design), 2,107 s (top
+  mutants), 760 s (top bench) and 104 s, 462 s and 115 s (early, layout and
+  frozen, project checks).
 
 The steps of the fourth run are listed in the following table, in the order
 in which they ran. The steps of one phase run side by side.
@@ -90,10 +95,9 @@ Phase    Step                                      Time (s)  Peak (GB)
 (1) Largest single process. Used memory of the whole machine rose to 47.2 GB.
 
 The project checks that follow the fingerprints took 92 s in the third run
-(equivalence 75 s, the rest under 6 s each). With them, the sequence takes
-about 3,370 s (56 minutes): within the 70 minutes, and over the 30-minute
-aim because the top's mutant check alone takes 38 minutes and needs the
-machine to itself.
+(equivalence 75 s, the rest under 6 s each). The sequence stays within the
+70 minutes and misses the 30-minute aim, because the top's mutant check
+alone takes 35 to 38 minutes and needs the machine to itself.
 
 3. Power split of 1.1
 =====================

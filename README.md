@@ -214,9 +214,9 @@ Release 1.2, open:
   of 1.2, the 1.2 integration views and the tag.
 - CI still runs the 1.1 levels. It moves to the 1.2 levels once they are
   signed off, with the 1.1 databases built for the frozen checks.
-- CI takes about 56 minutes against the 30-minute aim. The cause is the
-  top's mutant check: 38 minutes, and used memory up to 47 GB of the
-  machine's 47, so it runs alone.
+- CI takes 53 minutes against the 30-minute aim (3,173 s on commit
+  e8bbc16). The cause is the top's mutant check: 35 minutes, and used
+  memory up to 47.7 GB of the machine's 47, so it runs alone.
 - The tile mutant that holds leaf 2's enable at 1 still survives in the
   sign-off's count. The added tile test catches it, but reads inside the
   tile, which a sign-off bench may not.
@@ -441,11 +441,10 @@ above was run here in clean clones with an empty home: on commit d95668c
 it passed in 3,192 s, and on commit 209b4f0 it failed at
 `check-release-1-1`, because the 1.1 ECO's term search gave one counter's
 increment in the other of two equal orders, one via apart from the release.
-Commit 818a062 runs that search at a fixed hash seed, and a clean clone of
-it rebuilt 1.0 and 1.1 equal to their fingerprints; the whole sequence was
-not run again on it. It takes about 56 minutes, over the 30-minute aim,
-because the top's mutant check alone takes 38 minutes and needs the machine
-to itself (`runs/release_1_2.rst`, section 2).
+Commit 818a062 runs that search at a fixed hash seed, and on commit
+e8bbc16 the whole sequence passed in 3,173 s (53 minutes), over the
+30-minute aim, because the top's mutant check alone takes 35 minutes and
+needs the machine to itself (`runs/release_1_2.rst`, section 2).
 
 `build/` is made by the flow. It may be a link to a folder elsewhere.
 
