@@ -47,7 +47,7 @@ D7    BIST restarts after a core reset and overwrites   medium    Start on a ris
 D8    Tile outline too small for 64% (plain flop        medium    Sizes from the scan flop (0.3645 um2), replaced by     first placement's utilization report
       area used)                                                  the first synthesis                                    (runs record)
 D9    Point-fed alternating bumps drop about 4%         high      Bumps as pad shapes on wide M9 straps, dense M8 and    grid-only drop run on the floorplan,
-      against 2.4% for both levels                                M9, split 2.0% top and 0.4% tile (locked)              then the IR check of the first full pass
+      against 2.4% for both levels                                M9, split 1.7% top and 0.7% tile (locked)              then the IR check of the first full pass
 ====  ================================================  ========  =====================================================  ==========================================
 
 3. Smaller findings

@@ -302,11 +302,13 @@ between packets. The header holds the node in bits 15:12, write in bit 11,
 busy in bit 10, done in bit 9 and the word address in bits 8:0, and the host
 sends busy and done as 0. The node that a packet names returns it with done
 set when it took the write or returned the read data, and with busy set when
-the packet must be sent again. A read takes two passes. The first starts the
+the packet must be sent again. A read takes two passes while the ``clk``
+period is 16 ns or less, with ``ring_clk`` at 100 MHz. The first starts the
 read and is answered busy, and a second read of the same address returns the
-data with done. The host keeps one access open at a time and must not send
-writes between the passes of a read, because a write discards the data held
-for it. The rules in full are given in the interface document, section 3.
+data with done. With a slower ``clk`` the second read can also be answered
+busy, and it is sent again until it returns done. The host keeps one access
+open at a time and must not send writes between the passes of a read,
+because a write discards the data held for it. The rules in full are given in the interface document, section 3.
 
 5.3 Bring-up sequence
 ---------------------
@@ -336,9 +338,12 @@ again.
 6.1 Test access port
 --------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures 0b0001. Every register shifts bit 0 first. The instructions are
-listed in the following table, and every code not listed selects BYPASS.
+The TAP has the controller, the instruction register and the BYPASS
+register of IEEE 1149.1, with no boundary-scan register (so no
+SAMPLE/PRELOAD or EXTEST) and no manufacturer code in IDCODE. Its
+instruction register is 4 bits long and captures 0b0001. Every register
+shifts bit 0 first. The instructions are listed in the following table, and
+every code not listed selects BYPASS.
 
 ================  ==============  ======  ================================================
 Code              Instruction     Bits    Captured value
@@ -387,9 +392,11 @@ whatever the selection. A run is made as follows:
    the merge (section 5.3, steps 2 and 4).
 
 While a test runs the merge takes no record, records wait in the links and
-the tiles, and ring accesses to nodes 9 to 11 are answered busy. Clearing
-the start bit, ``jtag_trst_n`` or ``rst_n`` stops a test, and done then
-stays 0. A core reset never starts a test again, which takes a new rise of
+the tiles, and ring accesses to nodes 9 to 11 are answered busy. Nodes 0
+and 9 to 11 are one ring node, so while such an access waits for the test to
+end, packets to node 0 are answered busy too, for up to the rest of the test
+(about 3.5 us). Clearing the start bit, ``jtag_trst_n`` or ``rst_n`` stops
+a test, and done then stays 0. A core reset never starts a test again, which takes a new rise of
 the start bit.
 
 6.3 Scan

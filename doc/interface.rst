@@ -184,6 +184,11 @@ Bits     Field      Meaning
 8:0      address    32-bit word address within the node
 =======  =========  ==========================================================
 
+Nodes 0 and 9 to 11 are one ring node at the top. An access to nodes 9 to
+11 that reaches the core while a BIST test runs waits until the test ends,
+and packets to node 0 are answered busy as well meanwhile, for up to the rest
+of the test (about 3.5 us).
+
 The host sends busy and done as 0. Every node passes every word on. A node
 changes only the header and data words of a packet that names it. A cycle
 without a valid word leaves every node with data 0, whatever
@@ -195,18 +200,27 @@ is 0.
 
 A node that is idle and whose core side is out of reset accepts a write: it
 sets done, and the write is made in the core domain about four ``clk`` cycles
-plus two ``ring_clk`` cycles later. Otherwise the node sets busy and the write
-is not made. The host learns that a write took effect from the done flag, and
-can read the register back.
+plus two ``ring_clk`` cycles after its header passes the node. Otherwise
+the node sets busy and the write is not made. The data words pass unchanged,
+done or busy. Done means that the node has taken the write, not that it is
+made: the packet to a late node (tile 7) is back at ``ring_out`` before its
+write is made. A host that needs the write made waits that long or reads the
+register back.
 
 3.3 Reads
 ---------
 
-A read takes two passes, because the answer crosses two synchronizers and
-cannot catch the packet that asked for it.
+A read takes at least two passes, because the answer crosses two
+synchronizers and cannot catch the packet that asked for it. With
+``ring_clk`` at 100 MHz and the retry sent as soon as the first pass
+returns, a read takes two passes for a ``clk`` period of up to 16 ns. With a
+slower ``clk`` the retry can find the read still under way, and it is then
+answered busy and sent again.
 
-- First pass: the node starts the read, sets busy and leaves the data words
-  unchanged. When the core answers, the node holds the data with its address.
+- First pass: the node starts the read at the ``ring_clk`` edge at which it
+  passes the header on, whether or not the data words follow. It sets busy
+  and leaves the data words unchanged. When the core answers, the node
+  holds the data with its address.
 - Retry: a read of the held address is answered from the hold. The node
   replaces the data words, sets done and clears busy, and then discards the
   hold, so each held word is returned exactly once.
@@ -218,8 +232,8 @@ cannot catch the packet that asked for it.
   answered busy. So does a core reset. A ring reset keeps the hold and the
   result of a read that had reached the core (section 7.3).
 
-A host that polls a register therefore sees a new value at every second
-read of it.
+A host that polls a register therefore sees a new value at every read that
+returns done, which is every second read while two passes hold.
 
 3.4 Busy and resets
 -------------------
@@ -312,7 +326,8 @@ Address    Name          Acc   Reset    Fields
 =========  ============  ====  =======  ======================================================
 
 RC marks a counter that a read clears (section 7). ID tells the releases
-apart: release 1.0 reads 0x6A7C_0001.
+apart: release 1.0 reads 0x6A7C_0001. As in a tile, a read of an address
+not listed returns 0, and a write there has no effect.
 
 MERGE_HOLD is 1 after every core reset and after every BIST run. The host
 must load the tag table and then write 0 to release the merge.
@@ -351,13 +366,16 @@ value across a core reset and a BIST run.
 -------------------------------
 
 Nodes 10 and 11 read log banks 0 and 1 with the same address layout as the
-tag table. Writes to them have no effect.
+tag table. Writes to them are answered done and have no effect.
 
 6. Test access port
 ===================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001 in Capture-IR, so the first bit shifted out is 1. The instructions are
+The TAP has the controller, the instruction register and the BYPASS
+register of IEEE 1149.1. It has no boundary-scan register, and so no
+SAMPLE/PRELOAD or EXTEST, and its IDCODE holds no manufacturer code in bits
+11:1. The instruction register is 4 bits long and captures 0b0001 in
+Capture-IR, so the first bit shifted out is 1. The instructions are
 listed in the following table. Every other code, 0b0000 included, selects
 BYPASS. The Bits column gives the length of the path from ``jtag_tdi`` to
 ``jtag_tdo`` in Shift-DR, and each register is captured with the value shown.
@@ -453,10 +471,10 @@ Reset and time                             Outcome
                                            counter is cleared by the reset itself.
 ``rst_n``, after the core takes the read   The hold is discarded and the count is lost, as the reset
                                            clears every counter in any case.
-``ring_rst_n``, before the first pass      Nothing starts. The counter keeps counting.
-reaches the node
-``ring_rst_n``, after the first pass has   The read is made once. The node fills its hold when the
-started the read                           answer arrives, also while the ring is in reset, and the
+``ring_rst_n``, before the first pass's    Nothing starts. The counter keeps counting.
+header passes the node
+``ring_rst_n``, after the first pass's     The read is made once. The node fills its hold when the
+header has passed the node                 answer arrives, also while the ring is in reset, and the
                                            host's first packet to the node after the reset, the retry,
                                            is answered from the hold with done.
 ``ring_rst_n``, while the answering        The hold was given up when the retry's header passed the
@@ -474,8 +492,8 @@ while an answer is held discards the hold, and the count in it.
 --------------------------------
 
 The differences are listed in the following table. Every other behaviour,
-the ring framing, the two passes of a read and their length included, is
-the same in both releases.
+the ring framing and the passes of a read included, is the same in both
+releases.
 
 =========================================  ==============================  ==============================
 Item                                       Release 1.0                     Release 1.1

@@ -72,11 +72,13 @@ reset is listed in the following table.
 =================  ==========================================================================
 Reset              Effect
 =================  ==========================================================================
-``rst_n``          ``smp_ready`` is 0, ``evt_valid`` is 0, every core register takes its
-                   reset value, and queued records are lost. Ring accesses to core registers
-                   are answered busy, and an access under way is abandoned (interface 3.4).
-                   The merge is held afterwards (MERGE_HOLD = 1). A running BIST stops and
-                   does not start again until the start bit rises after the reset.
+``rst_n``          ``smp_ready`` is 0, every core register takes its reset value, and
+                   queued records are lost. ``evt_valid`` falls at the first rising edge of
+                   ``clk`` after ``rst_n`` falls, and a record taken at that edge is valid
+                   and whole. Ring accesses to core registers are answered busy, and an
+                   access under way is abandoned (interface 3.4). The merge is held
+                   afterwards (MERGE_HOLD = 1). A running BIST stops and does not start
+                   again until the start bit rises after the reset.
 ``ring_rst_n``     Every ring stage is emptied and ring output is 0. Core configuration is
                    kept. An access that had reached the core is made exactly once.
 ``jtag_trst_n``    The TAP enters Test-Logic-Reset, MBIST_CTRL is cleared, and a running BIST
@@ -248,7 +250,9 @@ Kind    req n-1   ack n-1   req n   Data                             Case
 
 A pulse slot takes input 0 as a toggle signal and ignores the mask. A toggle
 is a sample in which input 0 changed. The slot counts samples since its last
-toggle in a counter that saturates at 255 and starts there after reset. Its
+toggle in a counter that saturates at 255 and starts there after reset.
+The counter counts only while the slot is an armed pulse slot, and keeps its
+value otherwise. Its
 rules are listed in the following table, with S the spacing from SLOT_CFG.
 
 ======  ================================================================  ================
@@ -396,8 +400,9 @@ against logging is free. A ring read of the bank that is being written takes
 the cycle, and the record waits one cycle in a delay register, so no record
 is lost. A second such read is answered busy until a cycle without a log
 write, so under sustained full load only the held bank can be read. Records
-that are in the pipeline while BIST runs are not logged and are counted in
-LOG_LOST.
+that are in the pipeline while BIST runs are sent by their report bit with
+their own crossing, and are not logged. Those whose log bit is 1 are counted
+in LOG_LOST.
 
 LOG_LOST changes two edges after the edge at which records are lost, which
 is the edge of an overwrite, of a bank move, of a record dropped during BIST
@@ -417,7 +422,9 @@ a checkerboard (0 is 0xAAAA_AAAA_AAAA_AAAA at even addresses and
 word sets the SRAM's fail bit. Functional and ring access to the SRAMs is
 blocked while the test runs. A ring access to nodes 9 to 11 that reaches the
 core during the test waits until the test ends, and the node answers busy
-meanwhile. An upper-half write of node 9 is the exception, because it goes
+meanwhile. Nodes 0 and 9 to 11 are one ring node, so packets to node 0 are
+answered busy as well while such an access waits, for up to the rest of the
+test (about 3.5 us). An upper-half write of node 9 is the exception, because it goes
 only to the staging register and is made at once.
 
 MBIST_STATUS done is set when a test completes and cleared when one starts,
@@ -429,7 +436,8 @@ The ``clk`` side starts only on a rise of the start bit that it sees after
 its own reset: the flop that holds the bit's last value is reset to 1, so a
 core reset never starts a second test. When the test ends or is stopped, both
 log banks are emptied, their counts are added to LOG_LOST, and MERGE_HOLD is
-set. The host must rewrite the tag table before it releases the merge.
+set. The active bank (LOG_STATUS bit 31) is kept. The host must rewrite
+the tag table before it releases the merge.
 
 The test leaves the rest of the top as it was. The merge keeps its
 round-robin pointer, so that after the host releases it the merge continues
@@ -583,8 +591,8 @@ Release 1.1 makes a ring read of an event counter return the count and clear
 the counter in the same access (interface section 7). The counters are
 SLOT_CAPTURES, SLOT_VIOLATIONS and SLOT_DROPS of every slot of every tile and
 LOG_LOST at the top. ID reads 0x6A7C_0002. FIFO_DROPS, SAMPLES and every other
-register behave as in release 1.0, and so do the ring framing, the two passes
-of a read and their length.
+register behave as in release 1.0, and so do the ring framing and the passes
+of a read.
 
 In a tile the read decode is the write decode of the counter's address ANDed
 with a read at the access pulse, and the clear is one gate at each counter
