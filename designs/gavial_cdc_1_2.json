@@ -1,29 +1,29 @@
 {
   "top": "gavial_cdc",
   "files": [
-    "build/eco/src/rtl/gv_pkg.sv",
-    "build/eco/src/rtl/gv_sync.sv",
-    "build/eco/src/rtl/gv_reset_sync.sv",
-    "build/eco/src/rtl/gv_clock_gate.sv",
-    "build/eco/src/rtl/gv_ring_node.sv",
-    "build/eco/src/rtl/gv_tile_regs.sv",
-    "build/eco/src/rtl/gv_smp_in.sv",
-    "build/eco/src/rtl/gv_injector.sv",
-    "build/eco/src/rtl/gv_tracker.sv",
-    "build/eco/src/rtl/gv_gather.sv",
-    "build/eco/src/rtl/gv_slot.sv",
-    "build/eco/src/rtl/gv_event_queue.sv",
-    "build/eco/src/rtl/gv_tile.sv",
-    "build/eco/src/rtl/gv_top_regs.sv",
-    "build/eco/src/rtl/gv_link.sv",
-    "build/eco/src/rtl/gv_merge.sv",
-    "build/eco/src/rtl/gv_tagger.sv",
-    "build/eco/src/rtl/gv_event_out.sv",
-    "build/eco/src/rtl/gv_event_log.sv",
-    "build/eco/src/rtl/gv_sram.sv",
-    "build/eco/src/rtl/gv_mbist.sv",
-    "build/eco/src/rtl/gv_tap.sv",
-    "build/eco/src/rtl/gavial_cdc.sv"
+    "build/src_1_2/rtl/gv_pkg.sv",
+    "build/src_1_2/rtl/gv_sync.sv",
+    "build/src_1_2/rtl/gv_reset_sync.sv",
+    "build/src_1_2/rtl/gv_clock_gate.sv",
+    "build/src_1_2/rtl/gv_ring_node.sv",
+    "build/src_1_2/rtl/gv_tile_regs.sv",
+    "build/src_1_2/rtl/gv_smp_in.sv",
+    "build/src_1_2/rtl/gv_injector.sv",
+    "build/src_1_2/rtl/gv_tracker.sv",
+    "build/src_1_2/rtl/gv_gather.sv",
+    "build/src_1_2/rtl/gv_slot.sv",
+    "build/src_1_2/rtl/gv_event_queue.sv",
+    "build/src_1_2/rtl/gv_tile.sv",
+    "build/src_1_2/rtl/gv_top_regs.sv",
+    "build/src_1_2/rtl/gv_link.sv",
+    "build/src_1_2/rtl/gv_merge.sv",
+    "build/src_1_2/rtl/gv_tagger.sv",
+    "build/src_1_2/rtl/gv_event_out.sv",
+    "build/src_1_2/rtl/gv_event_log.sv",
+    "build/src_1_2/rtl/gv_sram.sv",
+    "build/src_1_2/rtl/gv_mbist.sv",
+    "build/src_1_2/rtl/gv_tap.sv",
+    "build/src_1_2/rtl/gavial_cdc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,11 +63,11 @@
   "bench": {
     "top": "gavial_cdc_tb",
     "files": [
-      "build/eco/src/tb/gv_tile_model.sv",
-      "build/eco/src/tb/gv_top_model.sv",
-      "build/eco/src/tb/gv_ring_host.sv",
-      "build/eco/src/tb/gv_jtag_host.sv",
-      "build/eco/src/tb/gavial_cdc_tb.sv"
+      "build/src_1_2/tb/gv_tile_model.sv",
+      "build/src_1_2/tb/gv_top_model.sv",
+      "build/src_1_2/tb/gv_ring_host.sv",
+      "build/src_1_2/tb/gv_jtag_host.sv",
+      "build/src_1_2/tb/gavial_cdc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/gv_model.py",
+  "model": "build/src_1_2/model/gv_model.py",
   "macros": [
     "fakeram_256x64",
     "gv_tile"

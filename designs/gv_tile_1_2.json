@@ -1,19 +1,19 @@
 {
   "top": "gv_tile",
   "files": [
-    "build/eco/src/rtl/gv_pkg.sv",
-    "build/eco/src/rtl/gv_sync.sv",
-    "build/eco/src/rtl/gv_reset_sync.sv",
-    "build/eco/src/rtl/gv_clock_gate.sv",
-    "build/eco/src/rtl/gv_ring_node.sv",
-    "build/eco/src/rtl/gv_tile_regs.sv",
-    "build/eco/src/rtl/gv_smp_in.sv",
-    "build/eco/src/rtl/gv_injector.sv",
-    "build/eco/src/rtl/gv_tracker.sv",
-    "build/eco/src/rtl/gv_gather.sv",
-    "build/eco/src/rtl/gv_slot.sv",
-    "build/eco/src/rtl/gv_event_queue.sv",
-    "build/eco/src/rtl/gv_tile.sv"
+    "build/src_1_2/rtl/gv_pkg.sv",
+    "build/src_1_2/rtl/gv_sync.sv",
+    "build/src_1_2/rtl/gv_reset_sync.sv",
+    "build/src_1_2/rtl/gv_clock_gate.sv",
+    "build/src_1_2/rtl/gv_ring_node.sv",
+    "build/src_1_2/rtl/gv_tile_regs.sv",
+    "build/src_1_2/rtl/gv_smp_in.sv",
+    "build/src_1_2/rtl/gv_injector.sv",
+    "build/src_1_2/rtl/gv_tracker.sv",
+    "build/src_1_2/rtl/gv_gather.sv",
+    "build/src_1_2/rtl/gv_slot.sv",
+    "build/src_1_2/rtl/gv_event_queue.sv",
+    "build/src_1_2/rtl/gv_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,13 +43,13 @@
   "bench": {
     "top": "gv_tile_tb",
     "files": [
-      "build/eco/src/tb/gv_tile_model.sv",
-      "build/eco/src/tb/gv_ring_host.sv",
-      "build/eco/src/tb/gv_tile_tb.sv"
+      "build/src_1_2/tb/gv_tile_model.sv",
+      "build/src_1_2/tb/gv_ring_host.sv",
+      "build/src_1_2/tb/gv_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src_1_2/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -63,12 +63,12 @@
       "+test=sweep +access=read",
       "+test=overflow",
       "+test=random",
-      "+test=cases",
+      "+test=cases +case_folder=build/src_1_2/tests/cases",
       "+test=clear"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/gv_model.py",
+  "model": "build/src_1_2/model/gv_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

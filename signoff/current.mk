@@ -96,6 +96,7 @@ release:
 # Release 1.2
 # ---------------------------------------------------------------------------
 
+include flow/release_1_2/sources.mk
 include flow/release_1_2/tile.mk
 include flow/release_1_2/top.mk
 include flow/release_1_2/power_split.mk

@@ -18,8 +18,9 @@ gds   = "$build/gavial_cdc_1_2/final.gds"
 # Release 1.2 against release 1.1
 # ===========================================================================
 
-# A new layout of the 1.1 function. Chip integration keeps the top's outline
-# and pins, so those are held to the routed 1.1 top.
+# A new layout of the 1.1 function with the mends of release 1.1 (the
+# specification, section 10). Chip integration keeps the top's outline and
+# pins, so those are held to the routed 1.1 top.
 [frozen]
 start = "build/gavial_cdc_eco/final.def"
 keep  = ["pins", "pin_order", "outline"]
@@ -72,7 +73,7 @@ sdc  = ["constraints/gavial_cdc_shift.sdc"]
 # The kit's model ORs writes and drives X when deselected.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/eco/src/tb/fakeram_256x64.sv"]
+model = ["build/src_1_2/tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "gv_tile"
@@ -128,6 +129,11 @@ reason = "IEEE 1149.1 test reset, which clears the TAP directly while jtag_tck i
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2$*"]
+reason = "the core side's synchronized reset into ring_clk, through u_ring_node.u_core_reset_sync, which the rst_n port clears at once"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_ring_node.request$*"]
 reason = "four-phase ring request into clk, through u_ring_node.u_request_sync"
 
@@ -158,8 +164,8 @@ reason = "SRAM select, held while the start bit is up and loaded in clk only on 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.running$*", "u_mbist.done$*"]
-reason = "BIST running and done into jtag_tck, through u_tap.u_status_sync"
+from   = ["u_mbist.started$*", "u_mbist.done$*"]
+reason = "BIST state as {done, started} into jtag_tck, through u_tap.u_status_sync, in a code in which every change moves one bit"
 
 [[crossing]]
 scheme = "other"

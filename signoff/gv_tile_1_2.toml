@@ -18,7 +18,8 @@ gds   = "$build/gv_tile_1_2/final.gds"
 # Release 1.2 against release 1.1
 # ===========================================================================
 
-# A new layout of the 1.1 function. Chip integration keeps the tile's
+# A new layout of the 1.1 function with the mends of release 1.1 (the
+# specification, section 10). Chip integration keeps the tile's
 # outline and pins, so those are held to the routed 1.1 tile.
 [frozen]
 start = "build/gv_tile_eco/route.def"
@@ -121,6 +122,11 @@ reason = "asserted asynchronously and released by a two-flop synchronizer in eac
 scheme = "static"
 from   = ["tile_id"]
 reason = "tied to a constant at the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2$*"]
+reason = "the core side's synchronized reset into ring_clk, through u_ring_node.u_core_reset_sync, which the rst_n port clears at once"
 
 [[crossing]]
 scheme = "synchroniser"

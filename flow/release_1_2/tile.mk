@@ -40,11 +40,11 @@ route-tile-1-2: $(TILE12)/route.odb
 # Stages
 # ---------------------------------------------------------------------------
 
-$(TILE12)/synth.stamp: $(ECO_SRC)/applied.stamp $(TILE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl FORCE
+$(TILE12)/synth.stamp: $(SRC12)/rtl.stamp $(TILE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl FORCE
 	$(call stamp_1_2,synth,$(SYNTH_VERSION))
 
 $(TILE12)/synth.v: $(TILE12)/synth.stamp
-	$(TILE12_ENV) SYNTH_TOP=gv_tile SYNTH_SOURCES="$(ECO_TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	$(TILE12_ENV) SYNTH_TOP=gv_tile SYNTH_SOURCES="$(SRC12_RTL)" SYNTH_SDC=$(TILE_SDC) \
 	  SYNTH_OUT=$(TILE12) SYNTH_THREADS=$(THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) \
 	  $(call run_synth,$(SYNTH_SCRIPT),$(TILE12)/synth.log)
 	@$(call synth_summary,$(TILE12)/synth.log)

@@ -8,7 +8,7 @@ TOP12           := $(BUILD)/gavial_cdc_1_2
 TOP12_SETTINGS  := flow/release_1_2/top/settings.tcl
 TOP12_ENV        = $(subst FLOW_COMMON=flow/common,FLOW_COMMON=$(TILE12_COMMON),$(value TOP_ENV))
 
-TOP12_VARS = TOP=$(TOP12) TOP_SETTINGS=$(TOP12_SETTINGS) TOP_RTL="$(ECO_TILE_RTL)" \
+TOP12_VARS = TOP=$(TOP12) TOP_SETTINGS=$(TOP12_SETTINGS) TOP_RTL="$(SRC12_RTL)" \
              TOP_TILE_LEF=$(TILE12)/gv_tile.lef TOP_TILE_LIB=$(TILE12)/gv_tile_SS.lib \
              TOP_TILE_LIB_TT=$(TILE12)/gv_tile_TT.lib TOP_TILE_LIB_FF=$(TILE12)/gv_tile_FF.lib \
              TOP_TILE_LATENCY=$(TILE12)/gv_tile_latency.rpt TOP_TILE_GDS=$(TILE12)/final.gds \
@@ -25,7 +25,7 @@ top-1-2:
 	@$(MAKE) --no-print-directory top-1-2-stages
 
 # The stage scripts, the 1.2 steps and settings are inputs of every stage.
-top-1-2-stages: $(ECO_SRC)/applied.stamp
+top-1-2-stages: $(SRC12)/applied.stamp
 	@$(MAKE) --no-print-directory top-stages $(TOP12_VARS) \
 	  TOP_SCRIPTS="$(TOP_SCRIPTS) $(TOP12_SETTINGS) $(wildcard $(TILE12_COMMON)/*.tcl flow/release_1_2/top/*.tcl) flow/release_1_2/spares.tcl"
 
