@@ -101,3 +101,4 @@ include flow/release_1_2/tile.mk
 include flow/release_1_2/top.mk
 include flow/release_1_2/power_split.mk
 include tools/extra_benches.mk
+include tools/mend_benches.mk
