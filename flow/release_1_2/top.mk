@@ -43,6 +43,16 @@ ifeq ($(TOP),$(TOP12))
 $(TOP)/latency.odb: $(TOP)/tree.odb flow/release_1_2/top/latency.tcl flow/common/clock.tcl $(TOP_SCRIPTS)
 	$(TOP_ENV) $(call run_pnr,flow/release_1_2/top/latency.tcl,$(TOP)/latency.log)
 
+# Fill and extraction, then the tile clock delay cells by slack at SS and
+# FF, each corner in a session of its own
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/route.odb flow/top/final.tcl \
+                                                                      flow/release_1_2/top/skew.tcl $(TOP_SCRIPTS)
+	$(TOP_ENV) $(call run_pnr,flow/top/final.tcl,$(TOP)/final.log)
+	@grep 'router violations' $(TOP)/final.log
+	$(TOP_ENV) SKEW_CORNER=SS $(call run_pnr,flow/release_1_2/top/skew.tcl,$(TOP)/skew_SS.log)
+	$(TOP_ENV) SKEW_CORNER=FF $(call run_pnr,flow/release_1_2/top/skew.tcl,$(TOP)/skew_FF.log)
+	@cat $(TOP)/skew.rpt
+
 $(TOP)/cts.odb: $(TOP)/latency.odb $(TOP_SDC) $(TOP_TILE_LIB_FF) flow/release_1_2/top/cts.tcl flow/common/clock.tcl $(TOP_SCRIPTS)
 	$(TOP_ENV) $(call run_pnr,flow/release_1_2/top/cts.tcl,$(TOP)/cts.log)
 	@cat $(TOP)/cts_slack.rpt

@@ -49,3 +49,17 @@ set release(steps)            flow/release_1_2/top
 set cts(latency_target)      545.1
 set cts(latency_buffers)     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(latency_limit)       6
+
+# ---------------------------------------------------------------------------
+# Tile clock delay cells after routing
+# ---------------------------------------------------------------------------
+
+# A tile whose data inputs miss this setup slack at SS (ps) has its clk
+# delay cells swapped to the slower threshold, if its outputs keep the same
+# floor and its inputs keep the hold floor at FF. A BUFx4 adds about 11 ps
+# at SS and 4 ps at FF as RVT.
+set skew(clock)               clk
+set skew(cells)               {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set skew(setup_floor)         5.0
+set skew(hold_floor)          2.0
+set skew(skipped_pins)        {clk ring_clk rst_n ring_rst_n scan_* test_mode}
