@@ -100,5 +100,6 @@ include flow/release_1_2/sources.mk
 include flow/release_1_2/tile.mk
 include flow/release_1_2/top.mk
 include flow/release_1_2/power_split.mk
+include signoff/release_1_2.mk
 include tools/extra_benches.mk
 include tools/mend_benches.mk

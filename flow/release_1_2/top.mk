@@ -62,18 +62,20 @@ endif
 # Netlist power of the 1.2 levels
 # ---------------------------------------------------------------------------
 
-# The 1.1 bench's three windows on the 1.2 netlists, as check-power-eco runs
-# them on the 1.1 netlists
+# The three windows of check-power-eco, run by the 1.2 bench on the 1.2
+# netlists
 POWER_1_2 = $(ECO_POWER) POWER=$(BUILD)/power_1_2 POWER_TOP_NETLIST=$(TOP12)/final.v \
             POWER_TILE_NETLIST=$(TILE12)/final.v POWER_TOP_SPEF=$(TOP12)/final.spef \
-            POWER_TILE_SPEF=$(TILE12)/route.spef
+            POWER_TILE_SPEF=$(TILE12)/route.spef \
+            POWER_BENCH="$(SRC12)/rtl/gv_pkg.sv $(addprefix $(SRC12)/tb/,fakeram_256x64.sv gv_tile_model.sv gv_top_model.sv \
+              gv_ring_host.sv gv_jtag_host.sv gavial_cdc_tb.sv) $(sort $(wildcard tb/netlist/activity/*.sv))"
 
 .PHONY: check-power-1-2 check-sram-idle-1-2
 
-check-power-1-2:
+check-power-1-2: $(SRC12)/applied.stamp
 	$(MAKE) --no-print-directory check-power $(POWER_1_2)
 
-check-sram-idle-1-2:
+check-sram-idle-1-2: $(SRC12)/applied.stamp
 	$(MAKE) --no-print-directory check-sram-idle $(POWER_1_2)
 
 # Clock-gated flop share and SLVT share of the 1.2 levels, the spare flops
