@@ -261,7 +261,9 @@ Reset              Low for      Clocks that run     After the release
 =================  ===========  ==================  ===============================================
 ``rst_n``          40 ns        ``clk``,            ``smp_ready`` rises after the second or third
                                 ``ring_clk``        ``clk`` edge. Packets to a node are answered
-                                                    busy until its core side is out of reset.
+                                                    busy until the third ``ring_clk`` edge
+                                                    after its core side is out of reset, at
+                                                    any ``clk`` frequency.
 ``ring_rst_n``     40 ns        ``ring_clk``        The host sends nothing for 8 ``ring_clk``
                                                     cycles.
 ``jtag_trst_n``    40 ns        ``clk``             The TAP is in Test-Logic-Reset with IDCODE.
@@ -289,7 +291,7 @@ are listed in the following table.
 Node   Contents
 =====  ==================================================================
 0      top registers, with MERGE_HOLD at 0x000 and ID at 0x004 (0x6A7C_0001
-       in release 1.0, 0x6A7C_0002 in release 1.1)
+       in release 1.0, 0x6A7C_0002 in release 1.1, 0x6A7C_0003 in release 1.2)
 1-8    registers of tiles 0 to 7
 9      tag table
 10     log bank 0
@@ -385,7 +387,8 @@ whatever the selection. A run is made as follows:
 2. Shift 0b0000 into MBIST_CTRL, and then the select bits with start set
    (0b1111 for all three SRAMs). A test starts on a rise of the start bit.
 3. Poll MBIST_STATUS until done reads 1. Done and running reach
-   ``jtag_tck`` two or three rising edges late.
+   ``jtag_tck`` two or three rising edges late, and every capture reads
+   idle, running or done, never a mix of two states.
 4. The selected SRAMs pass when MBIST_STATUS reads 0x01. A fail bit at 1
    names a failing SRAM, and the fail bits are valid once done reads 1.
 5. Shift 0b0000 into MBIST_CTRL, and then load the tag table and release
@@ -501,26 +504,30 @@ top's timing views now cover the ``shift`` mode.
 9. Release 1.2
 ==============
 
-Release 1.2 is a new layout of both levels with the function, interface,
-registers and ``ID`` of release 1.1. It keeps each level's outline, pins
-and pin order, so the floorplan, the bump map and the top's placement in the
-chip are unchanged. It is not yet released: the figures below come from the
-flow's own reports of the layouts of commit 32ab430, and the sign-off of
-the 1.2 levels has not been run in full. What changes for chip integration
-is listed in the following table.
+Release 1.2 is a new layout of both levels with the function of release
+1.1 and four mends of it (specification, section 10.2). It keeps each
+level's outline, pins and pin order, so the floorplan, the bump map and the
+top's placement in the chip are unchanged. The figures below come from the
+layouts of commit 6a548dd: the tile's from the flow's report of its routed
+views, the top's from the sign-off's timing of the routed top. What changes
+for chip integration is listed in the following table.
 
 ==============================  ==============================================================
 Item                            Change in release 1.2
 ==============================  ==============================================================
-Software                        None.
+Software                        ID reads 0x6A7C_0003. Packets sent after ``rst_n`` are answered
+                                busy until the third ``ring_clk`` edge after the core side
+                                leaves reset (section 5.1), at any ``clk`` frequency. A handshake
+                                slot flags two more cases (interface, section 8). The bring-up
+                                and BIST steps are unchanged.
 Timing views                    New Liberty of both levels at SS, TT and FF. The tile's mean
-                                insertion delay falls from 258.6 to 253.2 ps at SS and from
-                                151.8 to 145.2 ps at FF.
+                                insertion delay falls from 258.6 to 253.3 ps at SS and from
+                                151.8 to 144.8 ps at FF.
 Clock latency                   The top delays its clock at the root so that its registers'
-                                mean arrival stays within 5 ps of 1.1 at SS and FF (547.2
-                                against 542.8 ps at SS and 337.4 against 338.2 ps at FF, in
-                                the flow's report of the routed top), and the chip's tree and
-                                the port budgets stand as they are.
+                                mean arrival stays that of 1.1 at SS (549.5 against 548.6 ps).
+                                At FF it is 333.4 ps against 344.3 ps for 1.1, 10.9 ps
+                                earlier, which the chip's tree and the port budgets at FF
+                                must allow for.
 Power                           Lower full-load power (1.2 run record). The power views are
                                 new.
 Layout                          New GDS, netlist and SPEF of both levels, with spare groups

@@ -146,9 +146,11 @@ The kind bits are listed in the following table.
 Protocol     Bit   Rule
 ===========  ====  ============================================================
 bus          52    incoherent capture
-handshake    52    data unknown or changed while the request waits
-handshake    53    request fell before its acknowledge
-handshake    54    request rose before the acknowledge fell
+handshake    52    data unknown or moved while the request waits
+handshake    53    request fell before its acknowledge, or acknowledge rose
+                   without a request
+handshake    54    request rose before the acknowledge fell, or acknowledge
+                   fell before the request
 pulse        52    toggles closer than the spacing
 pulse        53    toggle while the previous toggle is unknown
 ===========  ====  ============================================================
@@ -239,7 +241,10 @@ returns done, which is every second read while two passes hold.
 -------------------
 
 Every packet that names a node is answered busy while that node's core side
-is in reset, as seen through the node's own synchronizer of ``rst_n``. A core
+is in reset. The ring side's view of the core reset falls with ``rst_n`` and
+rises two ``ring_clk`` edges after the core side's own synchronized reset, so
+at any ``clk`` frequency the node accepts packets from the third ``ring_clk``
+edge after its core side has left reset, and never before. A core
 reset that arrives during an access makes the ring side abandon it: the
 request is lowered, the node becomes idle once the acknowledge is 0, and no
 acknowledge is waited for. A write that had reached the core before the reset
@@ -322,12 +327,13 @@ Address    Name          Acc   Reset    Fields
 0x001      LOG_CTRL      RW    0        bit 0: hold a bank, bit 1: the held bank
 0x002      LOG_STATUS    RO    0        8:0 count of bank 0, 24:16 count of bank 1, 31 active bank
 0x003      LOG_LOST      RC    0        records lost from the log, saturating
-0x004      ID            RO    const    0x6A7C_0002
+0x004      ID            RO    const    0x6A7C_0003
 =========  ============  ====  =======  ======================================================
 
 RC marks a counter that a read clears (section 7). ID tells the releases
-apart: release 1.0 reads 0x6A7C_0001. As in a tile, a read of an address
-not listed returns 0, and a write there has no effect.
+apart: release 1.0 reads 0x6A7C_0001 and release 1.1 0x6A7C_0002. As in a
+tile, a read of an address not listed returns 0, and a write there has no
+effect.
 
 MERGE_HOLD is 1 after every core reset and after every BIST run. The host
 must load the tag table and then write 0 to release the merge.
@@ -398,11 +404,14 @@ falling edge and is 0 outside the Shift-IR and Shift-DR states. A rise of the
 start bit starts a test of the selected SRAMs. Clearing the start bit, or
 ``jtag_trst_n``, stops a running test.
 
-MBIST_STATUS is captured on Capture-DR and is read-only. Its done and running
-bits come from ``clk`` through a two-flop synchronizer on ``jtag_tck``, so
-they follow the test two or three rising edges of ``jtag_tck`` late. The fail
-bits are taken directly, because they change only while a test runs, and
-they are valid once done reads 1.
+MBIST_STATUS is captured on Capture-DR and is read-only. The test's state
+comes from ``clk`` as one two-bit code, {done, started}, in which every change
+of state moves one bit (idle 00, running 01, done 11), through a two-flop
+synchronizer on ``jtag_tck``. Done and running are decoded from it (running is
+started and not done), so a capture always reads a state that the test has
+been in, two or three rising edges of ``jtag_tck`` late. The fail bits are
+taken directly, because they change only while a test runs, and they are valid
+once done reads 1.
 
 7. Read and clear
 =================
@@ -504,3 +513,24 @@ ID                                         0x6A7C_0001                     0x6A7
 hold and result flag at a ring reset       cleared                         kept
 retry after a ring reset                   starts a new read               answered from the hold
 =========================================  ==============================  ==============================
+
+8. Differences from release 1.1
+===============================
+
+Release 1.2 differs from release 1.1 at the ports and registers as listed in
+the following table. Every other behaviour is the same in both releases.
+
+=========================================  ==============================  ==================================
+Item                                       Release 1.1                     Release 1.2
+=========================================  ==============================  ==================================
+handshake kind 53                          request withdrawn               also acknowledge without request
+handshake kind 54                          request before ack fell         also acknowledge withdrawn
+handshake kind 52, data after an X         not flagged                     flagged when the resolved value
+                                                                           moved while the request waits
+packets after ``rst_n``, slow ``clk``      can be taken before the core    busy until the third ``ring_clk``
+                                           side leaves reset, and the      edge after the core side leaves
+                                           node can then stay busy         reset
+MBIST_STATUS at a change of state          can read 0x00 or 0x03 for one   always a state of the test
+                                           ``jtag_tck`` cycle
+ID                                         0x6A7C_0002                     0x6A7C_0003
+=========================================  ==============================  ==================================

@@ -237,23 +237,33 @@ at 1+    at 2+    yes     some resolution of the X inputs is neither the old nor
 
 A handshake slot takes input 0 as request (req), input 1 as acknowledge (ack)
 and the used inputs among 2 to 7 as data. It works on resolved values, with
-the previous sample's in the columns marked n-1. Its rules are listed in the
-following table, and mask bits 0 and 1 are ignored.
+the previous sample's in the columns marked n-1, and a dash marks either
+value. Its rules are listed in the following table, and mask bits 0 and 1
+are ignored. Kind 53 marks a broken first half of the handshake (request
+and acknowledge rising) and kind 54 a broken second half.
 
-======  ========  ========  ======  ===============================  =========================
-Kind    req n-1   ack n-1   req n   Data                             Case
-======  ========  ========  ======  ===============================  =========================
-52      1         0         1       a used data input X or changed   data not stable
-53      1         0         0       any                              request withdrawn
-54      0         1         1       any                              request before ack fell
-======  ========  ========  ======  ===============================  =========================
+======  =======  =======  =====  =====  ================================  ===========================
+Kind    req n-1  ack n-1  req n  ack n  Data                              Case
+======  =======  =======  =====  =====  ================================  ===========================
+52      1        0        1      --     a used data input moved           data not stable
+53      1        0        0      --     any                               request withdrawn
+53      --       0        0      1      any                               acknowledge without request
+54      0        1        1      --     any                               request before ack fell
+54      1        1        1      0      any                               acknowledge withdrawn
+======  =======  =======  =====  =====  ================================  ===========================
+
+A used data input has moved when it is X in sample n or its resolved value
+differs from that of sample n-1. A known input after an X therefore moves
+when its resolved value changes, although c(j) counts it as unchanged.
+Request and acknowledge that change in the same sample (00 to 11, or 11 to
+00) break neither half.
 
 A pulse slot takes input 0 as a toggle signal and ignores the mask. A toggle
 is a sample in which input 0 changed. The slot counts samples since its last
 toggle in a counter that saturates at 255 and starts there after reset.
 The counter counts only while the slot is an armed pulse slot, and keeps its
-value otherwise. Its
-rules are listed in the following table, with S the spacing from SLOT_CFG.
+value otherwise. Its rules are listed in the following table, with S the
+spacing from SLOT_CFG.
 
 ======  ================================================================  ================
 Kind    Condition                                                         Case
@@ -427,10 +437,14 @@ answered busy as well while such an access waits, for up to the rest of the
 test (about 3.5 us). An upper-half write of node 9 is the exception, because it goes
 only to the staging register and is made at once.
 
-MBIST_STATUS done is set when a test completes and cleared when one starts,
-so a stopped test leaves it at 0. The fail bits are cleared at the start. A
-test runs even with no SRAM selected. The setting of MERGE_HOLD at the end of
-a test wins over a ring write to it in the same cycle.
+MBIST_STATUS done is set when a test completes and cleared when one starts, so
+a stopped test leaves it at 0. The state reaches the TAP as {done, started},
+where started is set at a start and cleared by a stop or a core reset: idle 00,
+running 01 and done 11, so that every change of state moves one bit. In a core
+reset done clears one edge after started, so the code passes through 10, which
+reads as done, and never through the running code. The fail bits are cleared at
+the start. A test runs even with no SRAM selected. The setting of MERGE_HOLD at
+the end of a test wins over a ring write to it in the same cycle.
 
 The ``clk`` side starts only on a rise of the start bit that it sees after
 its own reset: the flop that holds the bit's last value is reset to 1, so a
@@ -456,9 +470,11 @@ From            To              Signal                                Scheme
 ==============  ==============  ====================================  ===========================================
 ``ring_clk``    ``clk``         access request (four-phase)           synchronizer on request, held address, data
 ``clk``         ``ring_clk``    acknowledge and read data             synchronizer on acknowledge, held data
-``clk``         ``ring_clk``    core reset                            synchronizer of ``rst_n`` in each node
+``clk``         ``ring_clk``    core reset                            synchronizer in each node of the core side's
+                                                                      synchronized reset, cleared at once by ``rst_n``
 ``jtag_tck``    ``clk``         MBIST start and select                synchronizer on start, held select
-``clk``         ``jtag_tck``    MBIST done, running and fail          synchronizer on done and running, held fail
+``clk``         ``jtag_tck``    MBIST state and fail                  synchronizer on {done, started}, whose every
+                                                                      change moves one bit, held fail
 reset ports     each domain     ``rst_n``, ``ring_rst_n``,            reset synchronizer
                                 ``jtag_trst_n``
 ==============  ==============  ====================================  ===========================================
@@ -637,10 +653,10 @@ is made in the base layers and is not metal-only.
 10. Release 1.2
 ===============
 
-Release 1.2 is a new layout of both levels with the function, the interface
-and every register of release 1.1, ``ID`` included (0x6A7C_0002). Its aims
-are lower full-load power and spare cells for a later change in metal alone.
-The RTL is that of release 1.1.
+Release 1.2 is a new layout of both levels. Its aims are lower full-load
+power, spare cells for a later change in metal alone, and four mends of the
+1.1 function (section 10.2). ``ID`` reads 0x6A7C_0003. Every other function,
+the interface and the registers are those of release 1.1.
 
 10.1 Spare cells
 ----------------
@@ -655,3 +671,25 @@ the scan chains besides the synchronizers and the TAP, and they count as
 ungated flops. Their outputs are unloaded and constant. The list of every
 group's cells, names and positions is written with the layout and given in
 the integration notes.
+
+10.2 Mends of release 1.1
+-------------------------
+
+The RTL of release 1.2 is that of release 1.1 with one patch applied after
+the 1.1 patch. Its mends are listed in the following table.
+
+==========================  ==========================================================  ============
+Unit                        Mend                                                        Section
+==========================  ==========================================================  ============
+``gv_slot``                 A handshake slot flags an acknowledge that rises without    4.5
+                            a request (kind 53) or falls while the request is high
+                            (kind 54).
+``gv_slot``                 Data is judged on resolved values, so a data input that     4.5
+                            moves from X to a new value while the request waits
+                            raises kind 52.
+``gv_ring_node``            The ring side's view of the core reset is released from     5.4
+                            the core side's synchronized reset, so the ring side never
+                            leaves reset first when ``clk`` is slow.
+``gv_mbist``, ``gv_tap``    The BIST state crosses to ``jtag_tck`` as {done, started},  5.3
+                            in which every change moves one bit.
+==========================  ==========================================================  ============
