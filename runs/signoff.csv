@@ -67,19 +67,19 @@ gv_tile_1_2,bench_tile_records_per_cycle,0.125
 gv_tile_1_2,bench_tile_samples_per_cycle,1
 gv_tile_1_2,bench_workload_end_ns,19394
 gv_tile_1_2,bench_workload_start_ns,5794
-gv_tile_1_2,cell_area_um2,6052.86
+gv_tile_1_2,cell_area_um2,6068.49
 gv_tile_1_2,core_area_um2,8718.37
 gv_tile_1_2,die_area_um2,9135.13
-gv_tile_1_2,excepted_endpoints,428
+gv_tile_1_2,excepted_endpoints,432
 gv_tile_1_2,exceptions,24
-gv_tile_1_2,hold_slack_ns,0.008573
+gv_tile_1_2,hold_slack_ns,0.008133
 gv_tile_1_2,max_delays_ns,11.08
 gv_tile_1_2,period_ns,0.68
-gv_tile_1_2,power_mw,17.2921
-gv_tile_1_2,setup_slack_ns,0.008376
-gv_tile_1_2,synth_cells,37035
-gv_tile_1_2,timed_endpoints,25734
-gv_tile_1_2,wire_length_um,316204
+gv_tile_1_2,power_mw,17.3825
+gv_tile_1_2,setup_slack_ns,0.016271
+gv_tile_1_2,synth_cells,36999
+gv_tile_1_2,timed_endpoints,25736
+gv_tile_1_2,wire_length_um,314281
 gv_tile_eco,bench_tile_peak_records_per_cycle,1
 gv_tile_eco,bench_tile_records_per_cycle,0.125
 gv_tile_eco,bench_tile_samples_per_cycle,1
