@@ -25,7 +25,8 @@ ci_step         = /usr/bin/time -a -o $(CI_TIMES) -f "$(1)  %e s  %M kB" \
 # Release 1.0 and 1.1 are not rebuilt or rechecked here: the manifest shows
 # that their inputs are the released ones, and make signoff rebuilds them
 # against their fingerprints. CI runs the function checks and the flow of
-# the current release's levels.
+# the current release's levels, and the 1.2 model's tests and mend tests,
+# which take seconds.
 #
 # The top's mutant check builds the mutated top with all eight tiles (17 GB)
 # while two proofs of its mutants run (13 and 12 GB), and used memory rose
@@ -37,6 +38,8 @@ ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(CI_TIMES)
 	$(call ci_step,check-model-eco)
+	$(call ci_step,check-model-1-2)
+	$(call ci_step,check-mend-1-2)
 	$(call ci_step,check-release-inputs)
 	$(MAKE) --no-print-directory -j2 ci-phase-flow
 	$(call ci_step,ci-mutants)
