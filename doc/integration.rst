@@ -508,7 +508,7 @@ Release 1.2 is a new layout of both levels with the function of release
 1.1 and four mends of it (specification, section 10.2). It keeps each
 level's outline, pins and pin order, so the floorplan, the bump map and the
 top's placement in the chip are unchanged. The figures below come from the
-layouts of commit 6a548dd: the tile's from the flow's report of its routed
+layouts of commit 2913d6c: the tile's from the flow's report of its routed
 views, the top's from the sign-off's timing of the routed top. What changes
 for chip integration is listed in the following table.
 

@@ -1,6 +1,6 @@
 ..
    ---------------------------------------------------------------------------
-   release_1_2.rst    Release 1.2 runs: CI, power split, levers, spares
+   release_1_2.rst    Release 1.2 runs: CI, power split, levers, spares, mends
    ---------------------------------------------------------------------------
 
 ========================
@@ -22,8 +22,12 @@ and 5). Each tile power figure is the sign-off command's ``power`` check of
 ``signoff/gv_tile_1_2.toml`` (``--only power``) on that layout: the tile
 bench's own full-load window, 5,794 to 19,394 ns, at TT.
 
-The whole sign-off runs of the 1.2 levels and the release have not been run
-(section 10).
+Sections 2 to 9 record the layouts of the 1.1 function. Section 11
+records the mends of 1.1 that release 1.2 takes in, and the layouts built
+afresh from the mended RTL, made in the working tree of commits 8871f5d to
+d3490f8 on a machine of 15 cores and 47 GB. The whole sign-off run of the
+mended tile passed; that of the mended top passed every check but its
+goals, and the release has not been run (section 10).
 
 2. CI
 =====
@@ -74,6 +78,14 @@ times on this machine.
   alone. Its steps took 267 s (flow), 306 s (tile design), 2,107 s (top
   mutants), 760 s (top bench) and 104 s, 462 s and 115 s (early, layout and
   frozen, project checks).
+- A run on the tree of commit d3490f8 (then differing only by a path in
+  the tile's sign-off excerpt, which CI does not read), which adds the 1.2
+  model's tests and the mend tests (5 s together), failed at the top's mutant check
+  (Verilator killed for memory, signal 9) while the 1.2 top's whole
+  sign-off run was still in its mutant check beside it. Run again alone,
+  it passed in 3,704 s (62 minutes): flow 304 s, tile design 345 s, top
+  mutants 2,476 s, top bench 874 s, early 139 s, layout and frozen 537 s,
+  project checks 132 s.
 
 The steps of the fourth run are listed in the following table, in the order
 in which they ran. The steps of one phase run side by side.
@@ -361,9 +373,205 @@ earlier, and passes.
 10. Not run
 ===========
 
-- A whole sign-off run of ``signoff/gavial_cdc_1_2.toml``, so the 1.2 top
-  is not signed off and its goals (161 mW, the latency within 5 ps of 1.1,
-  the frozen outline and pins) are not judged by the command.
-- Equivalence, scan, reset, flat timing and the drop map on the 1.2
-  netlists.
-- ``make signoff``, ``make release`` and ``make views`` for 1.2.
+- A whole sign-off run of the top that judges its goals with the pending
+  row as corrected, so the top's verdict with that row (SIGNOFF OPEN, if
+  the FF arrival stays its one failing item) is not yet shown by a whole
+  run; section 11.4 gives the run that was made.
+- ``make signoff``, ``make release`` and ``make views`` for 1.2, and CI on
+  the 1.2 levels (CI runs the 1.2 model's tests and mend tests alone).
+- A test of the surviving top mutant of section 11.4, which needs a reset
+  shorter than the integration notes allow.
+
+11. Mends of release 1.1 and the new layout
+===========================================
+
+Four faults of the 1.1 RTL against the requirements and the documents were
+mended in release 1.2 (specification, section 10.2): a handshake slot
+flagged no broken acknowledge; data that changed with the request was
+missed when its synchronizer took the extra cycle; a ring node could hang
+after ``rst_n`` with ``clk`` slower than ``ring_clk``; and the BIST done and
+running bits crossed to ``jtag_tck`` bit by bit. The mend is one patch,
+``eco/release_1_2.patch``, applied after the 1.1 patch to a copy of the
+sources in ``build/src_1_2`` (``flow/release_1_2/sources.mk``). It holds
+the RTL of ``gv_slot``, ``gv_reset_sync``, ``gv_ring_node``, ``gv_mbist``,
+``gv_tap``, ``gv_tile``, ``gavial_cdc`` and ``gv_top_regs`` (ID
+0x6A7C_0003), the model with release 1.2's rules (78 unit tests), the
+benches, and two new cases with three regenerated ones. ``rtl/``, ``tb/``
+and the 1.1 patch are unchanged, and ``check-release-1-0`` and
+``check-release-1-1`` found the rebuilt 1.0 and 1.1 layouts equal to their
+fingerprints (7 and 12 files).
+
+11.1 Tests of the mends
+-----------------------
+
+Each mend has a test that fails on the 1.1 RTL and passes on the 1.2 RTL,
+with the 1.2 benches. The sign-off benches already hold their 12 runs, so
+the four tests run in ``make check-mend-1-2``, which also requires each
+run on the 1.1 RTL to fail with its own message. The runs and the messages
+on the 1.1 RTL are listed in the following table.
+
+================  ========================  ========================================================
+Test              Bench                     Run on the 1.1 RTL
+================  ========================  ========================================================
+ack_rules         tile, ``gv_tile_tb``      ERROR 289.000 ns: ack_rules, broken halves: no record
+                                            a0a0000200020000 (slot 0, sample 2, kind 010)
+data_resolved     tile, ``gv_tile_tb``      ERROR 275.400 ns: data_resolved, data with the request:
+                                            no record a090000300050100 (slot 0, sample 3, kind 001)
+slow_reset        top, ``gavial_cdc_tb``    ERROR 24490.0 ns: clk 40 ns, reset phase 0.1, read of
+                                            node 2 address 043 at ring edge 3 after the release:
+                                            still busy after 60 passes (61 errors)
+status_crossing   ``gv_tap_status_tb``      status crossing: 24 rounds, 3213 captures, 12 not a
+                                            state of the test
+================  ========================  ========================================================
+
+ack_rules drives a handshake slot through request and acknowledge vectors
+that break each half, and expects records at samples 2, 10 and 11;
+data_resolved drives data that changes with the request at p = 255 and,
+separately, one sample ahead of it, which must raise nothing. slow_reset
+runs ``clk`` at 40 to 100 ns against a ``ring_clk`` of 10 ns and sends
+reads and writes before, at and after the first ``clk`` edge after the
+release. status_crossing is a unit bench of the TAP that delays each bit of
+the BIST state by its own skew around the ``jtag_tck`` edges. ``make check-
+extra-1-2`` ran the added tests of 1.1 (leaf gates, ring reset in the loss
+window, core reset around a LOG_LOST read, LOG_LOST write on a bank move)
+on the 1.2 RTL: all passed.
+
+The top bench's workload and partial tests then failed on the 1.2 RTL (61
+errors each): the load pattern started two handshake slots in tiles 0, 1,
+3 and 4 with the acknowledge's rise and the request low, which 1.2 flags
+and which the tests, built to raise one bus record a cycle, had no tag
+entry for. The pattern now lets the acknowledge rise only with the request
+up, so the first partial cycle makes no edge (commit 9b37ccf). All 12 top
+sign-off tests then passed on the 1.2 RTL.
+
+11.2 The tile
+-------------
+
+The mended tile was laid out afresh by the 1.2 flow with the settings of
+section 5, in about two minutes at eight threads. It is compared with the
+1.2 tile of the 1.1 function in the following table.
+
+===============================  ====================  =====================
+Figure                           1.2 of 1.1 function   1.2 mended
+===============================  ====================  =====================
+Synthesized cells                37,035                36,999
+Setup at SS, flow / sign-off     +9.3 / +8.4 ps        +17.4 / +16.3 ps
+Hold at FF, flow / sign-off      +9.1 / +8.6 ps        +8.4 / +8.1 ps
+Latency clk SS / FF (flow)       253.2 / 145.2 ps      253.3 / 144.8 ps
+Cell area (sign-off)             6,053 um2             6,068 um2
+Power, own full load (sign-off)  17.29 mW              17.38 mW (goal 17.6)
+Static drop, VDD (sign-off)      0.387%                0.420% (limit 0.7%)
+Mutants, all / control           30/30, 19/20          30/30, 19/20
+===============================  ====================  =====================
+
+The whole run of ``signoff/gv_tile_1_2.toml`` with ``-j 4`` and
+``--record`` on the tile of commit 2913d6c gave SIGNOFF PASS with 28 checks
+passed in 1,713 s (excerpt in ``signoff_gv_tile_1_2.txt``), with the
+frozen pins, pin order and outline and its three goals. The surviving
+control mutant is still leaf 2's gate enable stuck at 1 (section 9).
+
+11.3 The top
+------------
+
+The mended top was laid out afresh with the tile of section 11.2. Its tree
+came out 21 ps shorter at SS in the tree stage's estimate than the top of
+the 1.1 function (499.5 against 520.8 ps), so the root delay step kept two
+LVT buffers, BUFx4 and BUFx8, and brought the estimate to 545.7 ps against
+the aim of 545.1.
+
+The first sign-off slack run on the routed top failed setup by 1.25 ps at
+SS, from ``smp_data[499]`` into tile 5 (``u_tile5/smp_data[19]``). Tiles 5
+and 7 had 0.5 and 0.3 ps of setup at their data inputs in the flow, and
+their outputs 56 and 59 ps. A scripted stage after fill and extraction,
+``flow/release_1_2/top/skew.tcl``, now swaps the clock delay cells ahead of
+a tile's ``clk`` pin from LVT to RVT of the same footprint when the tile's
+input setup at SS is under 5 ps, keeps the swap only if the tile's outputs
+stay above 5 ps, takes it back in an FF session if the inputs' hold falls
+under 2 ps, and extracts again. It swapped the cells of tiles 5 and 7
+(inputs 0.5 to 9.3 ps and 0.3 to 8.7 ps at SS, hold 7.9 and 8.6 ps at FF)
+and needed no new wire. The flow's final report gave +6.2 ps setup at SS
+and +7.4 ps hold at FF, and a sign-off run of the clocks and slack checks
+(``--only clocks,slack``, 357 s) gave +6.0 ps setup and +4.6 ps hold at
+FF, with every clock check passed.
+
+The same run read the top registers' mean ``clk`` arrival at 549.5 ps at
+SS and 333.4 ps at FF, against 548.6 and 344.3 ps for 1.1 and the goal's
+5 ps either side. The FF figure misses by 5.9 ps. Probes on the routed
+database, at one corner a session, looked for a root delay that moves FF
+more than SS: both root buffers as RVT moved the mean by +16.1 ps at SS and
++5.0 ps at FF (with the extracted parasitics), and the BUFx4 moved 40 um
+away, for wire, by +18.2 and +10.3 ps (with wires estimated from the
+placement). Every choice tried adds delay at an SS/FF ratio of 1.7 or more,
+and both windows together need 1.57 or less from the tree as it stands,
+so the item is listed as pending (``signoff/pending``) and is open.
+
+11.4 Whole sign-off run of the top
+----------------------------------
+
+A whole run of ``signoff/gavial_cdc_1_2.toml`` with ``-j 2`` and
+``--record``, after the tile's run, took 11,839 s and wrote its 22 figures
+to ``runs/signoff.csv`` (excerpt in ``signoff_gavial_cdc_1_2.txt``). 29
+checks passed, and the goals check failed two of its ten items: the FF
+arrival's lower bound (0.33336 against at least 0.3393 ns) and the pending
+row, because the row named the figure without the bound's ``/min``, which
+the goals check puts in each item's name, so that nothing failed under it.
+The run ended SIGNOFF FAIL. The row now names
+``clock_arrival_clk_func_FF_ns/min`` (commit d3490f8). A run of the clocks
+and goals checks alone (``--only clocks,goals``, 453 s) then printed the FF
+item as failing and open under that row; its other goal items could not be
+judged, since such a run measures no power, area or bench figure, so it
+shows the row's key and is no sign-off. The whole run's main figures are
+listed in the following table.
+
+===============================  ====================  =====================
+Figure                           1.1 release run       1.2 whole run
+===============================  ====================  =====================
+Setup at SS / hold at FF         +9.1 / +9.5 ps        +6.0 / +4.6 ps
+Power, full load (estimate)      177.7 mW              159.3 mW (goal 161)
+Mean clk arrival SS / FF         548.6 / 344.3 ps      549.5 / 333.4 ps
+Static drop, VDD (estimate)      1.178%                1.039% (limit 1.7%)
+Mutants, all / control           30/30, 20/20          29/30, 20/20
+Coverage, lines / branches       99.75% / 98.76%       99.75% / 98.76%
+DRC windows of the run           --                    240 of 1,196
+Frozen pins, pin order, outline  --                    pass
+Goals                            --                    8 of 10
+===============================  ====================  =====================
+
+The surviving mutant of the whole draw holds stage 1 of the ring node's
+new core reset synchronizer out of the reset (``gv_reset_sync``, line 15,
+in tile 0). With ``rst_n`` low, the core side's synchronized reset that
+feeds stage 1 is low at once, so stage 1 takes 0 at the first
+``ring_clk`` edge of the reset. A reset of at least four ``ring_clk``
+cycles, as the integration notes require, leaves the mutant no effect at
+the ports; only a shorter pulse, outside those rules, would let the ring
+side out for one edge. No test covers it, and it is listed as a weakness.
+
+11.5 Project checks on the 1.2 levels
+-------------------------------------
+
+``make project-checks-1-2`` ran in three parts on the same layouts, the
+last two, flat timing and the drop map, after the top's whole run, whose
+timing and power they read. All passed but one, in the first part: ``check-power-1-2`` failed on the workload
+window, because the top bench then still had the load pattern of section
+11.1; it passed after commit 9b37ccf. The checks and their results are
+listed in the following table.
+
+=========================  ============================================================================
+Check                      Result
+=========================  ============================================================================
+check-model-1-2            78 unit tests pass
+check-mend-1-2             4 tests pass on 1.2 and are caught on 1.1 with their messages
+check-extra-1-2            4 added tests of 1.1 pass on the 1.2 RTL
+check-release-1-0, 1-1     rebuilt layouts equal to the fingerprints (7 and 12 files)
+check-equiv-1-2            tile and top equivalent to the 1.2 RTL (644 and 1,470 points)
+check-routed-1-2           routed floorplan checks of both levels pass
+check-spares-tile-1-2      40 groups of 10 cells in the tile pass
+check-spares-top-1-2       8 groups of 10 cells at the top pass
+check-cells-1-2            99.0% and 92.7% gated flops (block 98.8%), no SLVT
+check-scan-1-2             every chain of both levels shifts
+check-reset-x-1-2          no control output unknown after reset, RTL and netlists
+check-power-1-2            145.9 mW of cells at full load, idle 2.0%, two tiles 26.6%
+check-sram-idle-1-2        no SRAM enable in the idle window
+check-flat-timing-1-2      func SS setup +14.4 ps (registers), +5.4 ps (ports); FF hold +8.1, +4.7 ps
+check-ir-map-1-2           both levels at 1.25 x full load: 1.051% VDD, 0.938% VSS (limit 3%)
+=========================  ============================================================================

@@ -46,6 +46,11 @@ release_1_2 (9)             gv_tile   route     +12.0 (3)  0         +9.3      0
 release_1_2 (9)             gv_tile   route     +9.3 (3)   0         +9.1      0         0      6,086 um2
 release_1_2 (9)             gv_tile   route     +8.4 (2)   0         +8.6      0         0      6,053 um2
 release_1_2 (9)             top       route     +10.5 (3)  0         +4.6      0         0      1,789 um2
+release_1_2 (10)            gv_tile   route     +17.4 (3)  0         +8.4      0         0      see record
+release_1_2 (10)            gv_tile   route     +16.3 (2)  0         +8.1      0         0      6,068 um2
+release_1_2 (10)            top       route     -1.3 (2)   --        --        1         0      see record
+release_1_2 (10)            top       eco       +6.2 (3)   0         +7.4      --        0      see record
+release_1_2 (10)            top       eco       +6.0 (2)   0         +4.6      --        0      1,761 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -81,6 +86,12 @@ committed 1.2 tile of commit 32ab430 in the flow's report and in a whole
 sign-off run without ``--record`` (every check passed but the record), and
 the 1.2 top with that tile in the flow's report. Overflow is from the last
 global route of each.
+
+(10) The mended 1.2 layouts (``release_1_2.rst``, section 11): the tile in
+the flow's report and in its whole sign-off run (SIGNOFF PASS); the top in
+a sign-off slack run before the stage that swaps tile clock delay cells by
+slack, after that stage in the flow's report, and in its whole sign-off
+run, which passed every check but its goals (the FF clock arrival).
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -16,19 +16,30 @@ ring.
 
 The current version is 1.1, released by the commit that adds
 `runs/release_1_1.rst`. Version 1.0 stays buildable by make. Release 1.2,
-a new layout of the 1.1 function with lower full-load power and spare
-cells, is in progress and is not signed off.
+a new layout with lower full-load power, spare cells and four mends of the
+1.1 function, is in progress and is not signed off.
 
-**Release 1.2, in progress.** Both 1.2 levels build from the 1.1 sources
-through detailed routing and GDS with their own settings and steps
-(`flow/release_1_2`), while `rtl/`, `tb/` and `flow/` stay as released.
-The 1.2 tile draws 17.29 mW in its own full-load window against 19.71 mW
-for 1.1 and the goal of 17.6 mW, from a clock tree of 350 buffers in place
-of 779. Both levels hold spare groups (40 in the tile, 8 at the top), and
-the top delays its clock at the root so that its registers' latency stays
-that of 1.1. The 1.2 tile gives SIGNOFF PASS in a whole sign-off run with
-`--record`, its goals included; the 1.2 top's whole run has not been made,
-so the top is not signed off. The record is `runs/release_1_2.rst`.
+**Release 1.2, in progress.** The 1.2 RTL is that of 1.1 with one more
+patch, `eco/release_1_2.patch`, which make applies after the 1.1 patch to
+a copy of the sources (`flow/release_1_2/sources.mk`). It mends four faults
+of 1.1 (`doc/spec.rst`, section 10.2; `doc/interface.rst`, section 8). A
+handshake slot flags an acknowledge that rises without a request or falls
+while the request is high, and judges its data on resolved values. A ring
+node no longer leaves reset before its core side when `clk` is slow. The
+BIST state crosses to `jtag_tck` as one code in which every change moves
+one bit. ID reads 0x6A7C_0003. Each mend has a test that failed on
+the 1.1 RTL and passes on the 1.2 RTL (`make check-mend-1-2`). Both 1.2
+levels are laid out afresh from the mended RTL through detailed routing
+and GDS with their own settings and steps (`flow/release_1_2`), while
+`rtl/`, `tb/`, `flow/` and the 1.1 patch stay as released. The 1.2 tile
+gives SIGNOFF PASS in a whole run with `--record`, its goals included.
+The 1.2 top's whole run with `--record` passed every check but its goals:
+the mean `clk` arrival at its registers is 333.4 ps at FF, under the
+goal's 339.3 to 349.3 ps (1.1: 344.3 ps). That item is on the pending
+list, whose row named it without the bound's `/min` in that run, so the
+run ended SIGNOFF FAIL; with the row corrected the item is open. So the
+top is not signed off. The
+record is `runs/release_1_2.rst`, section 11.
 
 **Release 1.1, signed off at both levels.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
@@ -65,31 +76,39 @@ in the BIST finish cycle.
 
 ## Release 1.2 targets and results so far
 
-The tile figures come from the whole sign-off run of the tile of commit
-32ab430 with `--record` (`runs/signoff_gv_tile_1_2.txt`). The top figures come from the flow's own
-reports of the same commit and from the project's netlist power and
-cell-mix checks on both 1.2 netlists (`make check-power-1-2`,
-`check-sram-idle-1-2`, `check-cells-1-2`; `runs/release_1_2.rst`, sections
-5, 7 and 8). The 1.2 tile gives SIGNOFF PASS; the 1.2 top is not signed off. The power figures that include
-the SRAMs rest on their typical-only model and are estimates.
+The figures are of the mended levels, laid out at commit 2913d6c (the
+layouts are unchanged since). The tile's come from its whole sign-off run
+with `--record` (`runs/signoff_gv_tile_1_2.txt`), the top's from its whole
+sign-off run with `--record` in the tree of commit 9b37ccf
+(`runs/signoff_gavial_cdc_1_2.txt`), and the netlist power and cell mix
+from the project's checks on both 1.2 netlists (`make check-power-1-2`,
+`check-sram-idle-1-2`, `check-cells-1-2`; `runs/release_1_2.rst`, section
+11). The 1.2 tile gives SIGNOFF PASS; the 1.2 top is not signed off. The
+power figures that include the SRAMs rest on their typical-only model and
+are estimates.
 
 | Target                                           | Goal                  | Tile (gv_tile_1_2)      | Top (gavial_cdc_1_2)    |
 |--------------------------------------------------|-----------------------|-------------------------|-------------------------|
-| Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | not run                 |
-| Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.29 mW (1.1: 19.71), goal passed | --         |
-| Tile clock group (tree buffers and gates)        | --                    | 3.85 mW (1.1: 6.17)     | --                      |
-| Top sign-off power, full load                    | <= 161 mW             | --                      | not run                 |
-| Standard-cell power in the top's full load       | <= 148 mW             | 17.55 to 17.58 mW a tile | 145.2 mW (1.1: 164.7)  |
-| Clock group, both levels, top's full load        | <= 42 mW              | --                      | 33.0 mW (1.1: 51.6)     |
-| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 1.9% / 26.6%            |
+| Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | 29 checks passed, goals failed (1) |
+| Mend tests, fail on 1.1 and pass on 1.2          | 4 of 4                | 2 of 2                  | 2 of 2                  |
+| Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.38 mW (1.1: 19.71)   | --                      |
+| Top sign-off power, full load                    | <= 161 mW             | --                      | 159.3 mW (1.1: 177.7)   |
+| Standard-cell power in the top's full load       | <= 148 mW             | 17.65 to 17.69 mW a tile | 145.9 mW (1.1: 164.7)  |
+| Clock group, both levels, top's full load        | <= 42 mW              | --                      | 33.9 mW (1.1: 51.6)     |
+| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 2.0% / 26.6%            |
 | SRAM enable in the idle window                   | never                 | --                      | never                   |
-| Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.8% (block 98.8%)     |
-| Top registers' mean clock arrival, SS / FF       | within 5 ps of 1.1    | --                      | +4.4 / -0.8 ps (flow)   |
-| Setup at SS / hold at FF                         | >= 0                  | +8.4 / +8.6 ps (sign-off) | +10.5 / +4.6 ps (flow) |
-| Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.387%                  | not run                 |
-| Outline, pins and pin order                      | equal to 1.1          | pass (frozen)           | not run                 |
+| Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.7% (block 98.8%)     |
+| Top registers' mean clk arrival, SS / FF         | within 5 ps of 1.1    | --                      | 549.5 / 333.4 ps (1.1: 548.6 / 344.3), FF missed |
+| Setup at SS / hold at FF (sign-off)              | >= 0                  | +16.3 / +8.1 ps         | +6.0 / +4.6 ps          |
+| Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.420%                  | 1.039% (estimate)       |
+| Outline, pins and pin order                      | equal to 1.1          | pass (frozen)           | pass (frozen)           |
+| Mutants caught, all / control                    | 85% / 70%             | 30 of 30 / 19 of 20     | 29 of 30 / 20 of 20     |
 | Spare cells                                      | about 1% of own cells | 40 groups, 400 cells, 0.99% | 8 groups, 80 cells  |
 | Router violations                                | 0                     | 0                       | 0                       |
+
+(1) The goals check failed the FF arrival and the pending row, whose key
+named the figure without the bound's `/min`; the key is corrected, and
+with it the FF arrival is the one open item of the top's run.
 
 ## Release 1.1 targets and results
 
@@ -189,16 +208,39 @@ Release 1.2, closed so far:
   at a 40 ps skew limit in clusters of 32, and a delay at the top's clock
   root that keeps the 1.1 latency. Ten other levers were tried and
   recorded, and a trial RTL change was dropped (`runs/release_1_2.rst`).
+- The four mends of 1.1 (`eco/release_1_2.patch`, applied after the 1.1
+  patch): the RTL, the model with release 1.2's rules (78 unit tests), the
+  benches and the cases, with a test of each mend that fails on the 1.1
+  RTL with its own message and passes on the 1.2 RTL (`make
+  check-mend-1-2`, also run by CI); the added 1.1 tests pass on the 1.2
+  RTL (`make check-extra-1-2`). The specification (sections 4.5, 5.3, 5.4
+  and 10.2), the interface (sections 2, 3.4, 5.1, 6 and 8) and the
+  integration notes (sections 5.1, 5.2, 6.2 and 9) describe the mended
+  design.
+- Both 1.2 levels laid out afresh from the mended RTL. The top has a
+  scripted stage after routing that swaps the clock delay cells of a tile
+  whose inputs are short of setup to the slower threshold of the same
+  footprint (`flow/release_1_2/top/skew.tcl`); it mended a 1.25 ps setup
+  miss into tile 5.
 - Sign-off configurations of both 1.2 levels with the goals of the job and
-  the outline and pins held to the routed 1.1 databases. The 1.2 tile gives
-  SIGNOFF PASS in a whole run with `--record` (28 checks, goals 3 of 3,
-  frozen pins, pin order and outline; setup +8.4 ps, hold +8.6 ps, 17.29 mW,
-  drop 0.387%; `runs/signoff_gv_tile_1_2.txt`).
-- The project's netlist power of the 1.2 levels in the top bench's
-  windows: 145.2 mW of standard cells at full load (target 148 mW), a clock
-  group of 33.0 mW (target 42 mW), idle 1.9% and two tiles 26.6%, no SRAM
-  enable in the idle window, and 99.0% and 92.8% gated flops with the
-  spare flops counted as ungated (`runs/release_1_2.rst`, section 8).
+  the outline and pins held to the routed 1.1 databases. The mended 1.2
+  tile gives SIGNOFF PASS in a whole run with `--record` (28 checks, goals
+  3 of 3, frozen pins, pin order and outline; setup +16.3 ps, hold +8.1 ps,
+  17.38 mW, drop 0.420%; `runs/signoff_gv_tile_1_2.txt`).
+- The mended 1.2 top's whole run with `--record` passed 29 checks: bench,
+  coverage, mutants, gate simulation, equivalence, crossings, timing
+  (setup +6.0 ps, hold +4.6 ps), clocks, power (159.3 mW against the goal
+  of 161), drop, DRC, LVS, frozen outline and pins, and the levels check
+  against the tile's run (`runs/signoff_gavial_cdc_1_2.txt`).
+- The project's checks on the 1.2 netlists: equivalence, routed floorplan,
+  spares, cell mix (99.0% and 92.7% gated flops), scan shift, reset from X,
+  the 1.0 and 1.1 rebuilds against their fingerprints, and netlist power in
+  the top bench's windows: 145.9 mW of standard cells at full load (target
+  148 mW), a clock group of 33.9 mW (target 42 mW), idle 2.0% and two tiles
+  26.6%, no SRAM enable in the idle window; flat timing of both levels
+  (setup +5.4 ps at ports at SS, hold +4.7 ps at ports at FF) and the drop
+  map of both levels at 1.25 x full load (1.051% VDD, 0.938% VSS against 3%,
+  estimate) (`runs/release_1_2.rst`, section 11.5).
 - Added tests in `tests/extra` (`make check-extra`): every leaf of the
   tile's sample input holds with `smp_valid` low, and at the top a ring
   reset in the answer's loss window, a core reset around a LOG_LOST read
@@ -207,20 +249,37 @@ Release 1.2, closed so far:
   a release in any case.
 
 Release 1.2, open:
-- The whole sign-off run of the 1.2 top and every goal it judges: the
-  top's 161 mW in the sign-off's own power, the top's latency at sign-off,
-  its frozen outline and pins. The project checks on the 1.2 netlists that
-  have not run: equivalence, scan, reset, flat timing and the drop map. `make signoff`, `make release` and `make views`
-  of 1.2, the 1.2 integration views and the tag.
-- CI still runs the 1.1 levels. It moves to the 1.2 levels once they are
-  signed off, with the 1.1 databases built for the frozen checks.
-- CI takes 53 minutes against the 30-minute aim (3,173 s on commit
-  e8bbc16). The cause is the top's mutant check: 35 minutes, and used
-  memory up to 47.7 GB of the machine's 47, so it runs alone.
+- The top's mean `clk` arrival at FF: 333.4 ps against the goal's 339.3 to
+  349.3 ps (1.1: 344.3 ps), with SS at 549.5 ps inside its window. The
+  mended top's tree came out shorter, so its root holds two LVT buffers,
+  and no root delay tried moves FF enough without moving SS out of its
+  window (`runs/release_1_2.rst`, section 11.3). It stands on
+  `signoff/pending`, so the top is not signed off. The chip's tree and port
+  budgets at FF would have to allow for the 10.9 ps (integration notes,
+  section 9).
+- The top's whole run ended SIGNOFF FAIL, on that goal and on the pending
+  row, whose key then lacked the bound's `/min`. The key is corrected, and
+  no whole run has been made since.
+- A new top mutant survives: stage 1 of the ring node's core reset
+  synchronizer held out of reset. It has no effect with a reset of four
+  `ring_clk` cycles or more, as the integration notes require, and no test
+  covers it.
+- `make signoff`, `make release` and `make views` of 1.2, the 1.2
+  integration views and the tag. CI still runs the 1.1 levels, with the
+  1.2 model's tests and mend tests; it moves to the 1.2 levels once they
+  are signed off, with the 1.1 databases built for the frozen checks.
+- CI takes 62 minutes against the 30-minute aim (3,704 s on the tree of
+  commit d3490f8). The cause is the top's mutant check: 41 minutes there,
+  and used memory up to 47.7 GB of the machine's 47 in an earlier run, so
+  it runs alone.
 - The tile mutant that holds leaf 2's enable at 1 still survives in the
   sign-off's count. The added tile test catches it, but reads inside the
   tile, which a sign-off bench may not.
-- The top's hold at FF is +4.6 ps in the flow's report, under 1.1's.
+- Margins: hold at FF is +4.6 ps at the top, under 1.1's +9.5 ps, and
+  setup +6.0 ps.
+- No change in the 1.1 ECO scripts or patches became unneeded with the new
+  layout: the 1.1 ECO still makes the 1.1 levels, whose routed databases
+  hold the 1.2 outline and pins.
 
 Release 1.1, closed:
 - The specification of the change and how 1.0 differs (`doc/interface.rst`
@@ -371,7 +430,8 @@ inputs are then the released ones. It does not check this README, `doc/`,
 `runs/` apart from the fingerprints, `signoff/pending` or the current
 release's sequences in `signoff/current.mk`, which are not inputs of those
 builds. It then runs the current release's levels, which are the 1.1
-levels until the 1.2 levels are signed off: the patched model's unit tests,
+levels until the 1.2 levels are signed off: the 1.2 model's unit tests and
+the tests of the 1.2 mends on the 1.2 and 1.1 RTL, the patched model's unit tests,
 the sign-off command's lock, design, bench, coverage and mutant checks of
 both 1.1 levels, and the flow from RTL through detailed routing to GDS (the
 1.0 base layouts and the ECO stages) with the floorplan checks, the
@@ -423,11 +483,18 @@ power, flat timing and the drop map.
 | `make signoff-1-1`   | 1.0 rebuild and check, ECO, 1.1 check, whole sign-off of the 1.1 levels |
 | `make release-1-1`   | `make signoff-1-1` with the release bars                   |
 | `make signoff`       | the current release's sign-off, now `make signoff-1-1`     |
-| `make tile-1-2`      | the 1.2 tile from the 1.1 RTL to GDS and views, in `build/gv_tile_1_2/` |
+| `make sources-1-2`   | the 1.1 and 1.2 patches applied to a copy under `build/src_1_2` |
+| `make tile-1-2`      | the 1.2 tile from the 1.2 RTL to GDS and views, in `build/gv_tile_1_2/` |
 | `make top-1-2`       | the 1.2 tile and then the 1.2 top, in `build/gavial_cdc_1_2/` |
 | `make check-tile-1-2`, `check-routed-tile-1-2`, `check-top-1-2` | floorplan checks of the 1.2 levels, spare flops off the chains |
 | `make check-spares-tile-1-2`, `check-spares-top-1-2` | spare groups against the settings |
 | `make check-power-1-2` | the bench's three power windows on the 1.2 netlists      |
+| `make check-model-1-2` | the 1.2 model's unit tests                              |
+| `make check-mend-1-2` | each mend's test, passing on the 1.2 RTL and caught on the 1.1 RTL |
+| `make check-extra-1-2` | the added benches of 1.1 on the 1.2 RTL                 |
+| `make project-checks-1-2` | the project's checks on the 1.2 levels              |
+| `make signoff-1-2`   | 1.0 rebuild, 1.1 ECO, 1.2 flows, whole sign-off of both 1.2 levels, project checks |
+| `make release-1-2`   | `make signoff-1-2` with the release bars                   |
 | `make power-split-1-1` | the 1.1 full-load window split by unit and class         |
 | `make check-extra`   | the added benches on the 1.1 RTL and its broken copies     |
 | `make release`       | `make signoff` with the release bars, now `make release-1-1` |
