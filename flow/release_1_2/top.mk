@@ -36,12 +36,14 @@ check-spares-top-1-2:
 	$(PYTHON) scripts/check_spares.py --def $(TOP12)/final.def --list $(TOP12)/spares.txt \
 	  --chains $(TOP12)/place_chains.txt --settings $(TOP12_SETTINGS) --lef $(TOP_SRAM_LEF) --lef $(TILE12)/gv_tile.lef
 
-# In the second make, the trees are delayed at their root to the latency of
-# 1.1, and the repair on them runs the 1.2 script in place of the released
-# one (make notes the overridden recipe).
+# In the second make, the trees' shared trunk takes the cells that hold the
+# latency to 1.1's at SS and FF, one corner a session, and the repair on
+# them runs the 1.2 script in place of the released one (make notes the
+# overridden recipe).
 ifeq ($(TOP),$(TOP12))
 $(TOP)/latency.odb: $(TOP)/tree.odb flow/release_1_2/top/latency.tcl flow/common/clock.tcl $(TOP_SCRIPTS)
-	$(TOP_ENV) $(call run_pnr,flow/release_1_2/top/latency.tcl,$(TOP)/latency.log)
+	$(TOP_ENV) LATENCY_CORNER=FF $(call run_pnr,flow/release_1_2/top/latency.tcl,$(TOP)/latency_FF.log)
+	$(TOP_ENV) LATENCY_CORNER=SS $(call run_pnr,flow/release_1_2/top/latency.tcl,$(TOP)/latency.log)
 
 # Fill and extraction, then the tile clock delay cells by slack at SS and
 # FF, each corner in a session of its own

@@ -43,12 +43,28 @@ set release(steps)            flow/release_1_2/top
 # Clock latency
 # ---------------------------------------------------------------------------
 
-# Mean arrival at the top's registers in ps at SS, as the tree stage of the
-# 1.1 top estimated it on placement (545.1 ps, which its sign-off read as
-# 548.6 ps). Delay cells at the root bring the 1.2 top nearest to it.
-set cts(latency_target)      545.1
-set cts(latency_buffers)     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set cts(latency_limit)       6
+# Leaf clusters of 32 sinks within 40 um, as in the 1.2 tile. Against the
+# released 20 within 30 um, the tree of the mended top takes 172 buffers in
+# place of 187, and more of its delay is wire, which is about as slow at FF
+# as at SS. The tree stage's estimate of the mean arrival at the top's
+# registers went from 499.5 to 512.4 ps at SS and from 303.0 to 315.3 ps at
+# FF. With the released clusters, neither LVT buffers at the root nor RVT
+# trunk cells brought both corners within 5 ps of 1.1 in the probes of
+# section 11 of the 1.2 run record.
+set cts(cluster_size)        32
+set cts(cluster_diameter)    40
+
+# Mean arrival at the top's registers in ps, in the latency stage's own
+# estimate on placement: the 1.1 top's sign-off figures (548.6 ps at SS and
+# 344.3 ps at FF) less what sign-off read above this estimate on a trial of
+# this tree (16.0 ps at SS and 12.4 ps at FF), since sign-off's extraction
+# reads the tree's long wires slower than the flow's estimate does.
+set cts(latency_target)      {SS 532.6 FF 331.9}
+# Cells of the shared trunk, from the root, that the stage may change, and
+# the cells that each may take besides its own: buffers from x8 up, RVT,
+# whose delay rises more from FF to SS, and LVT.
+set cts(trunk_depth)         3
+set cts(trunk_buffers)       {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # ---------------------------------------------------------------------------
 # Tile clock delay cells after routing
