@@ -508,8 +508,8 @@ Release 1.2 is a new layout of both levels with the function of release
 1.1 and four mends of it (specification, section 10.2). It keeps each
 level's outline, pins and pin order, so the floorplan, the bump map and the
 top's placement in the chip are unchanged. The figures below come from the
-layouts of commit 2913d6c: the tile's from the flow's report of its routed
-views, the top's from the sign-off's timing of the routed top. What changes
+tile of commit 2913d6c, in the flow's report of its routed views, and the
+top of commit ce320e7, in the sign-off's timing of the routed top. What changes
 for chip integration is listed in the following table.
 
 ==============================  ==============================================================
@@ -523,11 +523,11 @@ Software                        ID reads 0x6A7C_0003. Packets sent after ``rst_n
 Timing views                    New Liberty of both levels at SS, TT and FF. The tile's mean
                                 insertion delay falls from 258.6 to 253.3 ps at SS and from
                                 151.8 to 144.8 ps at FF.
-Clock latency                   The top delays its clock at the root so that its registers'
-                                mean arrival stays that of 1.1 at SS (549.5 against 548.6 ps).
-                                At FF it is 333.4 ps against 344.3 ps for 1.1, 10.9 ps
-                                earlier, which the chip's tree and the port budgets at FF
-                                must allow for.
+Clock latency                   The top's tree keeps its registers' mean arrival within 5 ps
+                                of 1.1's: 547.4 ps at SS and 340.4 ps at FF, against 548.6
+                                and 344.3 ps. The clock reference of section 2.1, from
+                                which the port budgets count, thus comes 1.2 ps earlier at
+                                SS and 3.9 ps earlier at FF than in 1.1.
 Power                           Lower full-load power (1.2 run record). The power views are
                                 new.
 Layout                          New GDS, netlist and SPEF of both levels, with spare groups

@@ -575,3 +575,129 @@ check-sram-idle-1-2        no SRAM enable in the idle window
 check-flat-timing-1-2      func SS setup +14.4 ps (registers), +5.4 ps (ports); FF hold +8.1, +4.7 ps
 check-ir-map-1-2           both levels at 1.25 x full load: 1.051% VDD, 0.938% VSS (limit 3%)
 =========================  ============================================================================
+
+11.6 The top's clock latency at both corners
+--------------------------------------------
+
+The first mended top (sections 11.3 and 11.4) missed the goal on the mean
+``clk`` arrival at the top's registers at FF (333.4 ps against 339.3 to
+349.3 ps), with SS inside its window (549.5 ps). This section records how
+the cause was found and the flow changed (commit ce320e7).
+
+**Cause.** The flow's timing of the routed top, one corner a session, split
+the mean arrival into the cells and wires of each register's clock path.
+Wires gave 87.0 ps at SS and 85.7 ps at FF, the tree's LVT buffers about
+1.8 times as much delay at SS as at FF at their loads. The goal asks for a
+ratio of the two means between 1.556 and 1.632 (the windows' corners);
+the mended top had 1.65, and every delay added at the root added more at
+SS than that. The following probes on the routed database, with the
+placement estimate, looked for a root delay of lower ratio.
+
+- Pairs of LVT root buffers (BUFx4 to BUFx24, then BUFx2 to BUFx12f), the
+  second moved 20 to 120 um away and its wire led back to the tree's root,
+  for wire delay: the best pair (BUFx16f then BUFx12f at 40 um) moved the
+  sign-off figures, by the estimate's differences, to 551.5 / 337.3 ps. A wire long enough to add FF delay also loads its driver, and
+  the driver's delay has the LVT ratio.
+- The trunk's cells turned RVT level by level from the root: each level
+  added 2.3 to 3.2 times as much at SS as at FF, which lowers FF against
+  SS.
+
+Neither moves FF far enough without taking SS out of its window, so the
+tree itself had to hold more wire delay against cell delay. Three trees
+were built at the tree stage and estimated at both corners, each in one
+session a corner (mean arrival at the top's registers, before any delay at
+the root):
+
+=====================================  =========  ==========  ==========
+Tree                                   Buffers    SS (ps)     FF (ps)
+=====================================  =========  ==========  ==========
+Released clusters, 20 sinks in 30 um   187        499.5       303.0
+Clock wires priced by M5 (trial)       179        508.0       327.8
+Clusters of 32 sinks in 40 um          172        512.4       315.3
+=====================================  =========  ==========  ==========
+
+**Latency stage.** The stage no longer puts LVT buffers at the root. It
+takes the three trunk cells that every register and tile pin shares, tries
+every choice of cell for them (its own, or an RVT or LVT buffer from x8 to
+x24), times each choice in an FF session and an SS session, and keeps the
+one whose larger distance from the two aims is least
+(``flow/release_1_2/top/latency.tcl``). The aims are in the stage's own
+estimate, which sign-off reads later: 1.1's sign-off figures less the
+difference seen on a trial of the chosen tree.
+
+**Trials.** Each trial was laid out in a folder of its own and judged by
+``signoff run --only clocks,goals`` on it (about three minutes), since the
+flow's own extraction read the new trees' clocks earlier than sign-off's:
+on the layout of trial 2, the same mean with the flow's parasitics was
+548.8 / 336.7 ps and with sign-off's 565.8 / 350.2 ps.
+
+=====  ====================  ===================  ======================  =====================  =====================
+Trial  Tree                  Aims SS / FF (ps)    Stage estimate (ps)     Flow, routed (ps)      Sign-off (ps)
+=====  ====================  ===================  ======================  =====================  =====================
+1      M5 pricing            544.9 / 341.2        544.6 / 341.5           547.8 / 345.0          556.5 / 354.9
+2      clusters 32 in 40 um  544.9 / 341.2        548.2 / 336.6           548.6 / 336.6          565.5 / 350.0
+3      clusters, RVT only    531.3 / 330.9        530.9 / 326.7           532.3 / 327.4          546.9 / 339.1
+4      clusters, RVT or LVT  532.6 / 331.9        534.4 / 330.3           537.2 / 331.4          547.4 / 340.4
+=====  ====================  ===================  ======================  =====================  =====================
+
+Trial 4 is the committed flow: clusters of 32 sinks in 40 um, and the
+trunk as BUFx16f LVT (kept), BUFx24 RVT and BUFx24 LVT. Both windows are
+met (SS 543.6 to 553.6 ps, FF 339.3 to 349.3 ps), FF by 1.1 ps. ``signoff
+run --only slack,electrical`` on it gave setup +4.4 ps and hold +9.5 ps.
+Rebuilt in the project's folder, the top's DEF was the trial's byte for
+byte. The pending row of the FF arrival was then taken out (commit
+7f9cfc8).
+
+11.7 Whole sign-off run of the top of commit ce320e7
+----------------------------------------------------
+
+A whole run of ``signoff/gavial_cdc_1_2.toml`` with ``-j 2`` and
+``--record`` on the top of commit ce320e7, in the tree of commit 8cbc022
+(which differs from it only by the pending row and the spare list of the
+integration notes), gave SIGNOFF PASS with 30 checks passed in 11,963 s
+and wrote its 22 figures to ``runs/signoff.csv`` (excerpt in
+``signoff_gavial_cdc_1_2.txt``). Its goals passed 9 of 9. A run of the same
+configuration on the earlier layout, started before the trials, was
+stopped after 47 minutes, since that layout was replaced. The main figures
+are listed in the following table.
+
+===============================  ====================  ====================  =====================
+Figure                           1.1 release run       1.2, commit 2913d6c   1.2, commit ce320e7
+===============================  ====================  ====================  =====================
+Verdict                          SIGNOFF PASS          SIGNOFF FAIL (goals)  SIGNOFF PASS
+Setup at SS / hold at FF         +9.1 / +9.5 ps        +6.0 / +4.6 ps        +4.4 / +9.5 ps
+Power, full load (estimate)      177.7 mW              159.3 mW              159.4 mW (goal 161)
+Mean clk arrival SS / FF         548.6 / 344.3 ps      549.5 / 333.4 ps      547.4 / 340.4 ps
+Static drop, VDD (estimate)      1.178%                1.039%                1.040% (limit 1.7%)
+Mutants, all / control           30/30, 20/20          29/30, 20/20          29/30, 20/20
+Coverage, lines / branches       99.75% / 98.76%       99.75% / 98.76%       99.75% / 98.76%
+DRC windows of the run           --                    240 of 1,196          240 of 1,196
+Own cell area                    1,745 um2             1,761 um2             1,770 um2
+===============================  ====================  ====================  =====================
+
+The surviving mutant is the same as in section 11.4. The post-route stage
+of ``skew.tcl`` swapped no tile's clock delay cells on this layout: every
+tile's inputs had 10.4 ps or more of setup at SS in the flow.
+
+``make project-checks-1-2`` then ran on the tree of commit 97c3266, the
+flat timing and the drop map reading this run, and all 16 checks passed
+in 221 s (the tile's and the model's parts were up to date). The figures
+that the new top changed are listed in the following table; the others are
+those of section 11.5.
+
+=========================  =====================================  =====================================
+Check                      Top of commit 2913d6c                  Top of commit ce320e7
+=========================  =====================================  =====================================
+check-equiv-1-2            tile 644, top 1,470 points             tile 644, top 1,470 points
+check-power-1-2            145.9 mW, clock 33.9, idle 2.0%,       146.0 mW, clock 33.9, idle 1.9%,
+                           two tiles 26.6%                        two tiles 26.6%
+check-flat-timing-1-2      SS setup +14.4 / +5.4 ps,              SS setup +19.5 / +4.0 ps,
+                           FF hold +8.1 / +4.7 ps                 FF hold +8.1 / +9.9 ps
+                           (registers / ports)                    (registers / ports)
+check-ir-map-1-2           1.051% VDD, 0.938% VSS                 1.051% VDD, 0.938% VSS
+=========================  =====================================  =====================================
+
+CI was not run on this tree: the files changed since its last landing
+(the 1.2 top's flow, settings, records and documents) are not among those
+that CI runs, which stay on the 1.1 levels with the 1.2 model and mend
+tests.

@@ -51,6 +51,8 @@ release_1_2 (10)            gv_tile   route     +16.3 (2)  0         +8.1      0
 release_1_2 (10)            top       route     -1.3 (2)   --        --        1         0      see record
 release_1_2 (10)            top       eco       +6.2 (3)   0         +7.4      --        0      see record
 release_1_2 (10)            top       eco       +6.0 (2)   0         +4.6      --        0      1,761 um2
+release_1_2 (11)            top       eco       +11.9 (3)  0         +9.8      --        0      see record
+release_1_2 (11)            top       eco       +4.4 (2)   0         +9.5      --        0      1,770 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -92,6 +94,11 @@ the flow's report and in its whole sign-off run (SIGNOFF PASS); the top in
 a sign-off slack run before the stage that swaps tile clock delay cells by
 slack, after that stage in the flow's report, and in its whole sign-off
 run, which passed every check but its goals (the FF clock arrival).
+
+(11) The 1.2 top of commit ce320e7, with the tree of clusters of 32 sinks
+and the trunk cells chosen for the latency at SS and FF (``release_1_2.rst``,
+sections 11.6 and 11.7): in the flow's report after its repair on the
+extracted top, and in its whole sign-off run (SIGNOFF PASS).
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

@@ -17,9 +17,10 @@ ring.
 The current version is 1.1, released by the commit that adds
 `runs/release_1_1.rst`. Version 1.0 stays buildable by make. Release 1.2,
 a new layout with lower full-load power, spare cells and four mends of the
-1.1 function, is in progress and is not signed off.
+1.1 function, gives SIGNOFF PASS at both levels in whole runs with
+`--record`; its release run, views and tag are still to come.
 
-**Release 1.2, in progress.** The 1.2 RTL is that of 1.1 with one more
+**Release 1.2, signed off at both levels, not yet released.** The 1.2 RTL is that of 1.1 with one more
 patch, `eco/release_1_2.patch`, which make applies after the 1.1 patch to
 a copy of the sources (`flow/release_1_2/sources.mk`). It mends four faults
 of 1.1 (`doc/spec.rst`, section 10.2; `doc/interface.rst`, section 8). A
@@ -32,14 +33,10 @@ the 1.1 RTL and passes on the 1.2 RTL (`make check-mend-1-2`). Both 1.2
 levels are laid out afresh from the mended RTL through detailed routing
 and GDS with their own settings and steps (`flow/release_1_2`), while
 `rtl/`, `tb/`, `flow/` and the 1.1 patch stay as released. The 1.2 tile
-gives SIGNOFF PASS in a whole run with `--record`, its goals included.
-The 1.2 top's whole run with `--record` passed every check but its goals:
-the mean `clk` arrival at its registers is 333.4 ps at FF, under the
-goal's 339.3 to 349.3 ps (1.1: 344.3 ps). That item is on the pending
-list, whose row named it without the bound's `/min` in that run, so the
-run ended SIGNOFF FAIL; with the row corrected the item is open. So the
-top is not signed off. The
-record is `runs/release_1_2.rst`, section 11.
+(commit 2913d6c) and the 1.2 top (commit ce320e7) each give SIGNOFF PASS
+in a whole run with `--record`, their goals included: the top's tree keeps
+the mean `clk` arrival at its registers within 5 ps of 1.1's at SS and FF.
+The record is `runs/release_1_2.rst`, section 11.
 
 **Release 1.1, signed off at both levels.** Release 1.1 makes a ring
 read of each event counter (SLOT_CAPTURES, SLOT_VIOLATIONS, SLOT_DROPS and
@@ -76,39 +73,35 @@ in the BIST finish cycle.
 
 ## Release 1.2 targets and results so far
 
-The figures are of the mended levels, laid out at commit 2913d6c (the
-layouts are unchanged since). The tile's come from its whole sign-off run
-with `--record` (`runs/signoff_gv_tile_1_2.txt`), the top's from its whole
-sign-off run with `--record` in the tree of commit 9b37ccf
-(`runs/signoff_gavial_cdc_1_2.txt`), and the netlist power and cell mix
-from the project's checks on both 1.2 netlists (`make check-power-1-2`,
-`check-sram-idle-1-2`, `check-cells-1-2`; `runs/release_1_2.rst`, section
-11). The 1.2 tile gives SIGNOFF PASS; the 1.2 top is not signed off. The
-power figures that include the SRAMs rest on their typical-only model and
-are estimates.
+The figures are of the mended levels: the tile laid out at commit
+2913d6c and the top at commit ce320e7 (both unchanged since). The tile's
+come from its whole sign-off run with `--record`
+(`runs/signoff_gv_tile_1_2.txt`), the top's from its whole sign-off run
+with `--record` in the tree of commit 8cbc022
+(`runs/signoff_gavial_cdc_1_2.txt`), and the netlist power, cell mix, flat
+timing and drop map from the project's checks on both 1.2 netlists in the
+tree of commit 97c3266 (`make project-checks-1-2`; `runs/release_1_2.rst`,
+sections 11.5 and 11.7). Both give SIGNOFF PASS. The power figures that
+include the SRAMs rest on their typical-only model and are estimates.
 
 | Target                                           | Goal                  | Tile (gv_tile_1_2)      | Top (gavial_cdc_1_2)    |
 |--------------------------------------------------|-----------------------|-------------------------|-------------------------|
-| Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | 29 checks passed, goals failed (1) |
+| Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
 | Mend tests, fail on 1.1 and pass on 1.2          | 4 of 4                | 2 of 2                  | 2 of 2                  |
 | Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.38 mW (1.1: 19.71)   | --                      |
-| Top sign-off power, full load                    | <= 161 mW             | --                      | 159.3 mW (1.1: 177.7)   |
-| Standard-cell power in the top's full load       | <= 148 mW             | 17.65 to 17.69 mW a tile | 145.9 mW (1.1: 164.7)  |
+| Top sign-off power, full load                    | <= 161 mW             | --                      | 159.4 mW (1.1: 177.7)   |
+| Standard-cell power in the top's full load       | <= 148 mW             | 17.65 to 17.69 mW a tile | 146.0 mW (1.1: 164.7)  |
 | Clock group, both levels, top's full load        | <= 42 mW              | --                      | 33.9 mW (1.1: 51.6)     |
-| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 2.0% / 26.6%            |
+| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 1.9% / 26.6%            |
 | SRAM enable in the idle window                   | never                 | --                      | never                   |
 | Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.7% (block 98.8%)     |
-| Top registers' mean clk arrival, SS / FF         | within 5 ps of 1.1    | --                      | 549.5 / 333.4 ps (1.1: 548.6 / 344.3), FF missed |
-| Setup at SS / hold at FF (sign-off)              | >= 0                  | +16.3 / +8.1 ps         | +6.0 / +4.6 ps          |
-| Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.420%                  | 1.039% (estimate)       |
+| Top registers' mean clk arrival, SS / FF         | within 5 ps of 1.1    | --                      | 547.4 / 340.4 ps (1.1: 548.6 / 344.3) |
+| Setup at SS / hold at FF (sign-off)              | >= 0                  | +16.3 / +8.1 ps         | +4.4 / +9.5 ps          |
+| Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.420%                  | 1.040% (estimate)       |
 | Outline, pins and pin order                      | equal to 1.1          | pass (frozen)           | pass (frozen)           |
 | Mutants caught, all / control                    | 85% / 70%             | 30 of 30 / 19 of 20     | 29 of 30 / 20 of 20     |
 | Spare cells                                      | about 1% of own cells | 40 groups, 400 cells, 0.99% | 8 groups, 80 cells  |
 | Router violations                                | 0                     | 0                       | 0                       |
-
-(1) The goals check failed the FF arrival and the pending row, whose key
-named the figure without the bound's `/min`; the key is corrected, and
-with it the FF arrival is the one open item of the top's run.
 
 ## Release 1.1 targets and results
 
@@ -205,8 +198,9 @@ Release 1.2, closed so far:
 - The 1.2 flow of both levels: the 1.1 outline and pins, the sample
   registers beside their pins, 40 spare groups in the tile and 8 at the
   top with their check (`check_spares.py`), a clock tree of BUFx4 and BUFx8
-  at a 40 ps skew limit in clusters of 32, and a delay at the top's clock
-  root that keeps the 1.1 latency. Ten other levers were tried and
+  at a 40 ps skew limit in clusters of 32, and at the top a tree in
+  clusters of 32 whose shared trunk cells are chosen to keep the 1.1
+  latency at SS and FF (`flow/release_1_2/top/latency.tcl`). Ten other levers were tried and
   recorded, and a trial RTL change was dropped (`runs/release_1_2.rst`).
 - The four mends of 1.1 (`eco/release_1_2.patch`, applied after the 1.1
   patch): the RTL, the model with release 1.2's rules (78 unit tests), the
@@ -221,26 +215,39 @@ Release 1.2, closed so far:
   scripted stage after routing that swaps the clock delay cells of a tile
   whose inputs are short of setup to the slower threshold of the same
   footprint (`flow/release_1_2/top/skew.tcl`); it mended a 1.25 ps setup
-  miss into tile 5.
+  miss into tile 5 of the layout of commit 2913d6c, and swaps none in the
+  layout of commit ce320e7.
 - Sign-off configurations of both 1.2 levels with the goals of the job and
   the outline and pins held to the routed 1.1 databases. The mended 1.2
   tile gives SIGNOFF PASS in a whole run with `--record` (28 checks, goals
   3 of 3, frozen pins, pin order and outline; setup +16.3 ps, hold +8.1 ps,
   17.38 mW, drop 0.420%; `runs/signoff_gv_tile_1_2.txt`).
-- The mended 1.2 top's whole run with `--record` passed 29 checks: bench,
-  coverage, mutants, gate simulation, equivalence, crossings, timing
-  (setup +6.0 ps, hold +4.6 ps), clocks, power (159.3 mW against the goal
-  of 161), drop, DRC, LVS, frozen outline and pins, and the levels check
-  against the tile's run (`runs/signoff_gavial_cdc_1_2.txt`).
-- The project's checks on the 1.2 netlists: equivalence, routed floorplan,
-  spares, cell mix (99.0% and 92.7% gated flops), scan shift, reset from X,
-  the 1.0 and 1.1 rebuilds against their fingerprints, and netlist power in
-  the top bench's windows: 145.9 mW of standard cells at full load (target
-  148 mW), a clock group of 33.9 mW (target 42 mW), idle 2.0% and two tiles
-  26.6%, no SRAM enable in the idle window; flat timing of both levels
-  (setup +5.4 ps at ports at SS, hold +4.7 ps at ports at FF) and the drop
-  map of both levels at 1.25 x full load (1.051% VDD, 0.938% VSS against 3%,
-  estimate) (`runs/release_1_2.rst`, section 11.5).
+- The top's clock latency at both corners: the first mended top read
+  333.4 ps at FF against the goal's 339.3 to 349.3 ps, because its tree
+  held too little wire delay against cell delay. The top's tree now has
+  clusters of 32 sinks within 40 um, and its latency stage chooses the
+  three shared trunk cells, timed one corner a session, nearest to both
+  aims (`runs/release_1_2.rst`, section 11.6).
+- The mended 1.2 top (commit ce320e7) gives SIGNOFF PASS in a whole run
+  with `--record`, 30 checks, in 11,963 s: bench, coverage, mutants, gate
+  simulation, equivalence, crossings, timing (setup +4.4 ps, hold +9.5 ps),
+  clocks, goals 9 of 9 (mean `clk` arrival 547.4 / 340.4 ps at SS / FF,
+  power 159.4 mW against 161), drop, DRC, LVS, frozen outline and pins,
+  and the levels check against the tile's run
+  (`runs/signoff_gavial_cdc_1_2.txt`, `runs/release_1_2.rst`, section
+  11.7).
+- The project's checks on the 1.2 netlists, all 16 passing in `make
+  project-checks-1-2` on the tree of commit 97c3266: the model's and the
+  mend and added tests, equivalence, routed floorplan, spares, cell mix
+  (99.0% and 92.7% gated flops), scan shift, reset from X, the 1.0 and 1.1
+  rebuilds against their fingerprints, and netlist power in the top bench's
+  windows: 146.0 mW of standard cells at full load (target 148 mW), a clock
+  group of 33.9 mW (target 42 mW), idle 1.9% and two tiles 26.6%, no SRAM
+  enable in the idle window; flat timing of both levels (setup +4.0 ps at
+  ports and +19.5 ps at registers at SS, hold +8.1 ps at registers and
+  +9.9 ps at ports at FF) and the drop map of both levels at 1.25 x full
+  load (1.051% VDD, 0.938% VSS against 3%, estimate) (`runs/release_1_2.rst`,
+  section 11.7).
 - Added tests in `tests/extra` (`make check-extra`): every leaf of the
   tile's sample input holds with `smp_valid` low, and at the top a ring
   reset in the answer's loss window, a core reset around a LOG_LOST read
@@ -249,25 +256,15 @@ Release 1.2, closed so far:
   a release in any case.
 
 Release 1.2, open:
-- The top's mean `clk` arrival at FF: 333.4 ps against the goal's 339.3 to
-  349.3 ps (1.1: 344.3 ps), with SS at 549.5 ps inside its window. The
-  mended top's tree came out shorter, so its root holds two LVT buffers,
-  and no root delay tried moves FF enough without moving SS out of its
-  window (`runs/release_1_2.rst`, section 11.3). It stands on
-  `signoff/pending`, so the top is not signed off. The chip's tree and port
-  budgets at FF would have to allow for the 10.9 ps (integration notes,
-  section 9).
-- The top's whole run ended SIGNOFF FAIL, on that goal and on the pending
-  row, whose key then lacked the bound's `/min`. The key is corrected, and
-  no whole run has been made since.
 - A new top mutant survives: stage 1 of the ring node's core reset
   synchronizer held out of reset. It has no effect with a reset of four
   `ring_clk` cycles or more, as the integration notes require, and no test
   covers it.
 - `make signoff`, `make release` and `make views` of 1.2, the 1.2
   integration views and the tag. CI still runs the 1.1 levels, with the
-  1.2 model's tests and mend tests; it moves to the 1.2 levels once they
-  are signed off, with the 1.1 databases built for the frozen checks.
+  1.2 model's tests and mend tests; moving it to the 1.2 levels, with the
+  1.1 databases built for the frozen checks, is still to be done now that
+  both 1.2 levels are signed off.
 - CI takes 62 minutes against the 30-minute aim (3,704 s on the tree of
   commit d3490f8). The cause is the top's mutant check: 41 minutes there,
   and used memory up to 47.7 GB of the machine's 47 in an earlier run, so
@@ -275,8 +272,9 @@ Release 1.2, open:
 - The tile mutant that holds leaf 2's enable at 1 still survives in the
   sign-off's count. The added tile test catches it, but reads inside the
   tile, which a sign-off bench may not.
-- Margins: hold at FF is +4.6 ps at the top, under 1.1's +9.5 ps, and
-  setup +6.0 ps.
+- Margins at the top: setup at SS is +4.4 ps, under 1.1's +9.1 ps (hold
+  +9.5 ps); the mean `clk` arrival at FF is 1.1 ps above the goal's lower
+  bound.
 - No change in the 1.1 ECO scripts or patches became unneeded with the new
   layout: the 1.1 ECO still makes the 1.1 levels, whose routed databases
   hold the 1.2 outline and pins.
