@@ -168,9 +168,9 @@ from   = ["u_mbist.started$*", "u_mbist.done$*"]
 reason = "BIST state as {done, started} into jtag_tck, through u_tap.u_status_sync, in a code in which every change moves one bit"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from   = ["u_mbist.fail*"]
-reason = "fail bits change only while the test runs and are read over the TAP after the synchronized done is seen"
+reason = "BIST fail bits into jtag_tck, through u_tap.u_status_sync beside {done, started}; steady for a clk cycle before done rises and after it falls, and read only while the synchronized done is set"
 
 # ===========================================================================
 # Scan
