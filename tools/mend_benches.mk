@@ -23,7 +23,7 @@ MEND_EXTRA_TOP     = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/faker
 
 # Each test: name, bench files, bench module, plusargs, and the message that
 # its run on the 1.1 RTL must print beside its BENCH FAIL
-MEND_TESTS        := ack_rules data_resolved slow_reset status_crossing
+MEND_TESTS        := ack_rules data_resolved slow_reset status_crossing bist_status
 
 mend_files_ack_rules        = $(MEND_TILE_FILES)
 mend_top_ack_rules         := gv_tile_tb
@@ -44,6 +44,11 @@ mend_files_status_crossing  = $(MEND_STATUS_FILES)
 mend_top_status_crossing   := gv_tap_status_tb
 mend_args_status_crossing  :=
 mend_says_status_crossing  := not a state of the test
+
+mend_files_bist_status      = $(MEND_TOP_FILES)
+mend_top_bist_status       := gavial_cdc_tb
+mend_args_bist_status      := +test=bist_status
+mend_says_bist_status      := MBIST_STATUS read 01
 
 .PHONY: check-mend-1-2 check-extra-1-2
 
