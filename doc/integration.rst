@@ -386,11 +386,14 @@ whatever the selection. A run is made as follows:
    a run empties both banks and adds their counts to LOG_LOST.
 2. Shift 0b0000 into MBIST_CTRL, and then the select bits with start set
    (0b1111 for all three SRAMs). A test starts on a rise of the start bit.
-3. Poll MBIST_STATUS until done reads 1. Done and running reach
-   ``jtag_tck`` two or three rising edges late, and every capture reads
-   idle, running or done, never a mix of two states.
+3. Poll MBIST_STATUS until done reads 1. Done, running and the fail bits
+   reach ``jtag_tck`` two or three rising edges late, and every capture
+   reads idle, running or done, never a mix of two states. While done reads
+   1 the fail bits are those of the test that set it, also when a core reset
+   or a new start follows.
 4. The selected SRAMs pass when MBIST_STATUS reads 0x01. A fail bit at 1
-   names a failing SRAM, and the fail bits are valid once done reads 1.
+   names a failing SRAM. The fail bits are valid once done reads 1, and read
+   0 while done reads 0.
 5. Shift 0b0000 into MBIST_CTRL, and then load the tag table and release
    the merge (section 5.3, steps 2 and 4).
 

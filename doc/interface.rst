@@ -408,10 +408,14 @@ MBIST_STATUS is captured on Capture-DR and is read-only. The test's state
 comes from ``clk`` as one two-bit code, {done, started}, in which every change
 of state moves one bit (idle 00, running 01, done 11), through a two-flop
 synchronizer on ``jtag_tck``. Done and running are decoded from it (running is
-started and not done), so a capture always reads a state that the test has
-been in, two or three rising edges of ``jtag_tck`` late. The fail bits are
-taken directly, because they change only while a test runs, and they are valid
-once done reads 1.
+started and not done). The three fail bits pass through the same
+synchronizer. On the ``clk`` side they are steady for a cycle before done
+rises, and they stay so until a cycle after done falls, at a core reset or at
+the next start. MBIST_STATUS shows them while done reads 1, and reads them as
+0 otherwise. A capture therefore always reads a state that the test has been
+in, fail bits included, two or three rising edges of ``jtag_tck`` late. While
+done reads 1, the fail bits are those of the test that set it, also when a
+core reset or a new start follows. The fail bits are valid once done reads 1.
 
 7. Read and clear
 =================
@@ -530,7 +534,12 @@ handshake kind 52, data after an X         not flagged                     flagg
 packets after ``rst_n``, slow ``clk``      can be taken before the core    busy until the third ``ring_clk``
                                            side leaves reset, and the      edge after the core side leaves
                                            node can then stay busy         reset
-MBIST_STATUS at a change of state          can read 0x00 or 0x03 for one   always a state of the test
-                                           ``jtag_tck`` cycle
+MBIST_STATUS at a change of state          can read 0x00 or 0x03 for one   always a state of the test,
+                                           ``jtag_tck`` cycle, and done    fail bits included
+                                           with clear fail bits (0x01)
+                                           for two or three after a core
+                                           reset or a start that follows
+                                           a failed test
+MBIST_STATUS fail bits while a test runs   the fails found so far          0
 ID                                         0x6A7C_0002                     0x6A7C_0003
 =========================================  ==============================  ==================================

@@ -442,9 +442,15 @@ a stopped test leaves it at 0. The state reaches the TAP as {done, started},
 where started is set at a start and cleared by a stop or a core reset: idle 00,
 running 01 and done 11, so that every change of state moves one bit. In a core
 reset done clears one edge after started, so the code passes through 10, which
-reads as done, and never through the running code. The fail bits are cleared at
-the start. A test runs even with no SRAM selected. The setting of MERGE_HOLD at
-the end of a test wins over a ring write to it in the same cycle.
+reads as done, and never through the running code. The fail bits cross to the
+TAP through the same synchronizer. Done rises one ``clk`` edge after the last
+fail bit of a test is set, and the fail bits clear one edge or more after done
+falls: from the edge after the next start, in the first element of the test,
+which reads nothing, or in a core reset once done has cleared. MBIST_STATUS
+shows the fail bits only while the synchronized done reads 1, so a capture
+reads done only with the fail bits of the test that set it. A test runs even
+with no SRAM selected. The setting of MERGE_HOLD at the end of a test wins over
+a ring write to it in the same cycle.
 
 The ``clk`` side starts only on a rise of the start bit that it sees after
 its own reset: the flop that holds the bit's last value is reset to 1, so a
@@ -474,7 +480,9 @@ From            To              Signal                                Scheme
                                                                       synchronized reset, cleared at once by ``rst_n``
 ``jtag_tck``    ``clk``         MBIST start and select                synchronizer on start, held select
 ``clk``         ``jtag_tck``    MBIST state and fail                  synchronizer on {done, started}, whose every
-                                                                      change moves one bit, held fail
+                                                                      change moves one bit, and on the fail bits,
+                                                                      steady for a ``clk`` cycle before done rises
+                                                                      and after it falls
 reset ports     each domain     ``rst_n``, ``ring_rst_n``,            reset synchronizer
                                 ``jtag_trst_n``
 ==============  ==============  ====================================  ===========================================
@@ -691,5 +699,8 @@ Unit                        Mend                                                
                             the core side's synchronized reset, so the ring side never
                             leaves reset first when ``clk`` is slow.
 ``gv_mbist``, ``gv_tap``    The BIST state crosses to ``jtag_tck`` as {done, started},  5.3
-                            in which every change moves one bit.
+                            in which every change moves one bit, and the fail bits
+                            cross beside it, steady for a ``clk`` cycle before done
+                            rises and after it falls, and shown only while done is
+                            set.
 ==========================  ==========================================================  ============
