@@ -13,8 +13,8 @@ MEND_TILE_FILES    = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/gv_ti
 MEND_TOP_FILES     = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/fakeram_256x64.sv \
                      $(MEND_BENCH)/gv_tile_model.sv $(MEND_BENCH)/gv_top_model.sv $(MEND_BENCH)/gv_ring_host.sv \
                      $(MEND_BENCH)/gv_jtag_host.sv $(MEND_BENCH)/gavial_cdc_tb.sv
-MEND_STATUS_FILES  = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/gv_jtag_host.sv \
-                     $(MEND_BENCH)/gv_tap_status_tb.sv
+MEND_STATUS_FILES  = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/fakeram_256x64.sv \
+                     $(MEND_BENCH)/gv_jtag_host.sv $(MEND_BENCH)/gv_tap_status_tb.sv
 MEND_EXTRA_TILE    = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/gv_tile_model.sv \
                      $(MEND_BENCH)/gv_ring_host.sv tests/extra/gv_tile_leaf_tb.sv
 MEND_EXTRA_TOP     = $(MEND_BENCH)/cells/ICGx1_ASAP7_75t_R.v $(MEND_BENCH)/fakeram_256x64.sv \
