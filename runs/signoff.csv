@@ -30,19 +30,19 @@ gavial_cdc_1_2,bench_partial_start_ns,7889
 gavial_cdc_1_2,bench_samples_per_cycle,8
 gavial_cdc_1_2,bench_workload_end_ns,24289.3
 gavial_cdc_1_2,bench_workload_start_ns,22929.3
-gavial_cdc_1_2,cell_area_um2,1769.81
+gavial_cdc_1_2,cell_area_um2,1759.97
 gavial_cdc_1_2,core_area_um2,113575
 gavial_cdc_1_2,die_area_um2,115238
 gavial_cdc_1_2,excepted_endpoints,644
 gavial_cdc_1_2,exceptions,32
-gavial_cdc_1_2,hold_slack_ns,0.009471
+gavial_cdc_1_2,hold_slack_ns,0.009988
 gavial_cdc_1_2,max_delays_ns,10.68
 gavial_cdc_1_2,period_ns,0.68
-gavial_cdc_1_2,power_mw,159.374
-gavial_cdc_1_2,setup_slack_ns,0.004448
-gavial_cdc_1_2,synth_cells,7018
-gavial_cdc_1_2,timed_endpoints,9199
-gavial_cdc_1_2,wire_length_um,276429
+gavial_cdc_1_2,power_mw,159.21
+gavial_cdc_1_2,setup_slack_ns,0.020985
+gavial_cdc_1_2,synth_cells,7053
+gavial_cdc_1_2,timed_endpoints,9211
+gavial_cdc_1_2,wire_length_um,243011
 gavial_cdc_eco,bench_event_latency_cycles,11
 gavial_cdc_eco,bench_events_per_cycle,1
 gavial_cdc_eco,bench_idle_end_ns,3270.5
