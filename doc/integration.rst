@@ -512,7 +512,7 @@ Release 1.2 is a new layout of both levels with the function of release
 level's outline, pins and pin order, so the floorplan, the bump map and the
 top's placement in the chip are unchanged. The figures below come from the
 tile of commit 2913d6c, in the flow's report of its routed views, and the
-top of commit ce320e7, in the sign-off's timing of the routed top. What changes
+top of commit 48d2c41, in the sign-off's timing of the routed top. What changes
 for chip integration is listed in the following table.
 
 ==============================  ==============================================================
@@ -521,16 +521,18 @@ Item                            Change in release 1.2
 Software                        ID reads 0x6A7C_0003. Packets sent after ``rst_n`` are answered
                                 busy until the third ``ring_clk`` edge after the core side
                                 leaves reset (section 5.1), at any ``clk`` frequency. A handshake
-                                slot flags two more cases (interface, section 8). The bring-up
+                                slot flags two more cases (interface, section 8). MBIST_STATUS
+                                reads its fail bits only while done reads 1, and then always
+                                those of the test that set done (section 6.2). The bring-up
                                 and BIST steps are unchanged.
 Timing views                    New Liberty of both levels at SS, TT and FF. The tile's mean
                                 insertion delay falls from 258.6 to 253.3 ps at SS and from
                                 151.8 to 144.8 ps at FF.
 Clock latency                   The top's tree keeps its registers' mean arrival within 5 ps
-                                of 1.1's: 547.4 ps at SS and 340.4 ps at FF, against 548.6
+                                of 1.1's: 545.2 ps at SS and 341.2 ps at FF, against 548.6
                                 and 344.3 ps. The clock reference of section 2.1, from
-                                which the port budgets count, thus comes 1.2 ps earlier at
-                                SS and 3.9 ps earlier at FF than in 1.1.
+                                which the port budgets count, thus comes 3.4 ps earlier at
+                                SS and 3.1 ps earlier at FF than in 1.1.
 Power                           Lower full-load power (1.2 run record). The power views are
                                 new.
 Layout                          New GDS, netlist and SPEF of both levels, with spare groups

@@ -53,6 +53,10 @@ release_1_2 (10)            top       eco       +6.2 (3)   0         +7.4      -
 release_1_2 (10)            top       eco       +6.0 (2)   0         +4.6      --        0      1,761 um2
 release_1_2 (11)            top       eco       +11.9 (3)  0         +9.8      --        0      see record
 release_1_2 (11)            top       eco       +4.4 (2)   0         +9.5      --        0      1,770 um2
+release_1_2 (12)            gv_tile   route     +16.3 (2)  0         +8.1      0         0      6,068 um2
+release_1_2 (12)            top       eco       +16.7 (2)  0         +2.6      --        0      see record
+release_1_2 (12)            top       eco       +6.7 (3)   0         +10.6     --        0      see record
+release_1_2 (12)            top       eco       +21.0 (2)  0         +10.0     --        0      1,760 um2
 ==========================  ========  ========  =========  ========  ========  ========  =====  ===========
 
 (1) With ideal clocks and wires by fan-out, before any repair.
@@ -99,6 +103,12 @@ run, which passed every check but its goals (the FF clock arrival).
 and the trunk cells chosen for the latency at SS and FF (``release_1_2.rst``,
 sections 11.6 and 11.7): in the flow's report after its repair on the
 extracted top, and in its whole sign-off run (SIGNOFF PASS).
+
+(12) The 1.2 top with the BIST fail bits crossing beside the state
+(``release_1_2.rst``, section 11.8): the tile of commit 2913d6c in a new
+whole sign-off run on its GDS as streamed again (SIGNOFF PASS); the top of
+commit 4927387, replaced, in a sign-off slack run; the top of commit
+48d2c41 in the flow's report and in its whole sign-off run (SIGNOFF PASS).
 
 Overflow is the global router's count of overflowed edges, taken after the
 last global route of the run. The top's cell area counts its own cells only.

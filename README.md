@@ -28,12 +28,14 @@ handshake slot flags an acknowledge that rises without a request or falls
 while the request is high, and judges its data on resolved values. A ring
 node no longer leaves reset before its core side when `clk` is slow. The
 BIST state crosses to `jtag_tck` as one code in which every change moves
-one bit. ID reads 0x6A7C_0003. Each mend has a test that failed on
+one bit, and its fail bits cross beside it, so that MBIST_STATUS reads done
+only with the fail bits of the test that set it, also around a core reset
+or a new start. ID reads 0x6A7C_0003. Each mend has a test that failed on
 the 1.1 RTL and passes on the 1.2 RTL (`make check-mend-1-2`). Both 1.2
 levels are laid out afresh from the mended RTL through detailed routing
 and GDS with their own settings and steps (`flow/release_1_2`), while
 `rtl/`, `tb/`, `flow/` and the 1.1 patch stay as released. The 1.2 tile
-(commit 2913d6c) and the 1.2 top (commit ce320e7) each give SIGNOFF PASS
+(commit 2913d6c) and the 1.2 top (commit 48d2c41) each give SIGNOFF PASS
 in a whole run with `--record`, their goals included: the top's tree keeps
 the mean `clk` arrival at its registers within 5 ps of 1.1's at SS and FF.
 The record is `runs/release_1_2.rst`, section 11.
@@ -74,29 +76,29 @@ in the BIST finish cycle.
 ## Release 1.2 targets and results so far
 
 The figures are of the mended levels: the tile laid out at commit
-2913d6c and the top at commit ce320e7 (both unchanged since). The tile's
-come from its whole sign-off run with `--record`
-(`runs/signoff_gv_tile_1_2.txt`), the top's from its whole sign-off run
-with `--record` in the tree of commit 8cbc022
+2913d6c and the top at commit 48d2c41 (both unchanged since). The tile's
+come from its whole sign-off run with `--record` in the tree of commit
+ad8cb9e (`runs/signoff_gv_tile_1_2.txt`), the top's from its whole
+sign-off run with `--record` in the tree of commit c5eccef
 (`runs/signoff_gavial_cdc_1_2.txt`), and the netlist power, cell mix, flat
 timing and drop map from the project's checks on both 1.2 netlists in the
-tree of commit 97c3266 (`make project-checks-1-2`; `runs/release_1_2.rst`,
-sections 11.5 and 11.7). Both give SIGNOFF PASS. The power figures that
+tree of commit f54a868 (`make project-checks-1-2`; `runs/release_1_2.rst`,
+section 11.8). Both give SIGNOFF PASS. The power figures that
 include the SRAMs rest on their typical-only model and are estimates.
 
 | Target                                           | Goal                  | Tile (gv_tile_1_2)      | Top (gavial_cdc_1_2)    |
 |--------------------------------------------------|-----------------------|-------------------------|-------------------------|
 | Whole sign-off run                               | SIGNOFF PASS          | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
-| Mend tests, fail on 1.1 and pass on 1.2          | 4 of 4                | 2 of 2                  | 2 of 2                  |
+| Mend tests, fail on 1.1 and pass on 1.2          | 5 of 5                | 2 of 2                  | 3 of 3                  |
 | Full-load power in the tile's own window, TT     | <= 17.6 mW            | 17.38 mW (1.1: 19.71)   | --                      |
-| Top sign-off power, full load                    | <= 161 mW             | --                      | 159.4 mW (1.1: 177.7)   |
-| Standard-cell power in the top's full load       | <= 148 mW             | 17.65 to 17.69 mW a tile | 146.0 mW (1.1: 164.7)  |
-| Clock group, both levels, top's full load        | <= 42 mW              | --                      | 33.9 mW (1.1: 51.6)     |
-| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 1.9% / 26.6%            |
+| Top sign-off power, full load                    | <= 161 mW             | --                      | 159.2 mW (1.1: 177.7)   |
+| Standard-cell power in the top's full load       | <= 148 mW             | 17.65 to 17.69 mW a tile | 145.8 mW (1.1: 164.7)  |
+| Clock group, both levels, top's full load        | <= 42 mW              | --                      | 34.0 mW (1.1: 51.6)     |
+| Idle and two-tile power, of full load            | <= 15% / <= 35%       | --                      | 2.0% / 26.6%            |
 | SRAM enable in the idle window                   | never                 | --                      | never                   |
-| Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.7% (block 98.8%)     |
-| Top registers' mean clk arrival, SS / FF         | within 5 ps of 1.1    | --                      | 547.4 / 340.4 ps (1.1: 548.6 / 344.3) |
-| Setup at SS / hold at FF (sign-off)              | >= 0                  | +16.3 / +8.1 ps         | +4.4 / +9.5 ps          |
+| Clock-gated flops, spare flops ungated           | >= 92%                | 99.0%                   | 92.4% (block 98.8%)     |
+| Top registers' mean clk arrival, SS / FF         | within 5 ps of 1.1    | --                      | 545.2 / 341.2 ps (1.1: 548.6 / 344.3) |
+| Setup at SS / hold at FF (sign-off)              | >= 0                  | +16.3 / +8.1 ps         | +21.0 / +10.0 ps        |
 | Static IR drop at full load (sign-off)           | <= 0.7% / <= 1.7%     | 0.420%                  | 1.040% (estimate)       |
 | Outline, pins and pin order                      | equal to 1.1          | pass (frozen)           | pass (frozen)           |
 | Mutants caught, all / control                    | 85% / 70%             | 30 of 30 / 19 of 20     | 29 of 30 / 20 of 20     |
@@ -206,17 +208,28 @@ Release 1.2, closed so far:
   patch): the RTL, the model with release 1.2's rules (78 unit tests), the
   benches and the cases, with a test of each mend that fails on the 1.1
   RTL with its own message and passes on the 1.2 RTL (`make
-  check-mend-1-2`, also run by CI); the added 1.1 tests pass on the 1.2
+  check-mend-1-2`, also run by CI, five tests); the added 1.1 tests pass on the 1.2
   RTL (`make check-extra-1-2`). The specification (sections 4.5, 5.3, 5.4
   and 10.2), the interface (sections 2, 3.4, 5.1, 6 and 8) and the
   integration notes (sections 5.1, 5.2, 6.2 and 9) describe the mended
   design.
+- MBIST_STATUS after a failed test: it could read done with clear fail
+  bits (0x01, a pass) for about two `jtag_tck` cycles after a core reset,
+  and after a start with `clk` slow, since the fail bits cleared at once
+  and were captured directly while done came through the synchronizer.
+  The fail bits now clear one `clk` edge or more after done falls, cross
+  through the status synchronizer beside {done, started}, and read only
+  while done reads 1. The top bench's run `bist_status` (core resets from
+  6 ns after to 28 ns before the capture, starts with `clk` at 47 to 68
+  ns, a passing test after a failed one) failed on the earlier 1.2 RTL
+  with 19 errors and passes; the status crossing bench now skews the fail
+  bits too and has failing rounds (`runs/release_1_2.rst`, section 11.8).
 - Both 1.2 levels laid out afresh from the mended RTL. The top has a
   scripted stage after routing that swaps the clock delay cells of a tile
   whose inputs are short of setup to the slower threshold of the same
   footprint (`flow/release_1_2/top/skew.tcl`); it mended a 1.25 ps setup
   miss into tile 5 of the layout of commit 2913d6c, and swaps none in the
-  layout of commit ce320e7.
+  layouts of commits ce320e7 and 48d2c41.
 - Sign-off configurations of both 1.2 levels with the goals of the job and
   the outline and pins held to the routed 1.1 databases. The mended 1.2
   tile gives SIGNOFF PASS in a whole run with `--record` (28 checks, goals
@@ -228,26 +241,28 @@ Release 1.2, closed so far:
   clusters of 32 sinks within 40 um, and its latency stage chooses the
   three shared trunk cells, timed one corner a session, nearest to both
   aims (`runs/release_1_2.rst`, section 11.6).
-- The mended 1.2 top (commit ce320e7) gives SIGNOFF PASS in a whole run
-  with `--record`, 30 checks, in 11,963 s: bench, coverage, mutants, gate
-  simulation, equivalence, crossings, timing (setup +4.4 ps, hold +9.5 ps),
-  clocks, goals 9 of 9 (mean `clk` arrival 547.4 / 340.4 ps at SS / FF,
-  power 159.4 mW against 161), drop, DRC, LVS, frozen outline and pins,
-  and the levels check against the tile's run
-  (`runs/signoff_gavial_cdc_1_2.txt`, `runs/release_1_2.rst`, section
-  11.7).
+- The 1.2 top with the mended BIST status (commit 48d2c41, laid out anew
+  by the 1.2 flow) gives SIGNOFF PASS in a whole run with `--record`, 30
+  checks, in 12,885 s: bench, coverage, mutants, gate simulation,
+  equivalence, crossings (the fail bits as a synchronizer crossing),
+  timing (setup +21.0 ps, hold +10.0 ps), clocks, goals 9 of 9 (mean `clk`
+  arrival 545.2 / 341.2 ps at SS / FF, power 159.2 mW against 161), drop,
+  DRC, LVS, frozen outline and pins, and the levels check against the
+  tile's new run on its GDS as streamed again by make, which
+  also passed (`runs/signoff_gavial_cdc_1_2.txt`,
+  `runs/signoff_gv_tile_1_2.txt`, `runs/release_1_2.rst`, section 11.8).
 - The project's checks on the 1.2 netlists, all 16 passing in `make
-  project-checks-1-2` on the tree of commit 97c3266: the model's and the
+  project-checks-1-2` on the tree of commit f54a868 (465 s): the model's and the
   mend and added tests, equivalence, routed floorplan, spares, cell mix
-  (99.0% and 92.7% gated flops), scan shift, reset from X, the 1.0 and 1.1
+  (99.0% and 92.4% gated flops), scan shift, reset from X, the 1.0 and 1.1
   rebuilds against their fingerprints, and netlist power in the top bench's
-  windows: 146.0 mW of standard cells at full load (target 148 mW), a clock
-  group of 33.9 mW (target 42 mW), idle 1.9% and two tiles 26.6%, no SRAM
-  enable in the idle window; flat timing of both levels (setup +4.0 ps at
-  ports and +19.5 ps at registers at SS, hold +8.1 ps at registers and
-  +9.9 ps at ports at FF) and the drop map of both levels at 1.25 x full
-  load (1.051% VDD, 0.938% VSS against 3%, estimate) (`runs/release_1_2.rst`,
-  section 11.7).
+  windows: 145.8 mW of standard cells at full load (target 148 mW), a clock
+  group of 34.0 mW (target 42 mW), idle 2.0% and two tiles 26.6%, no SRAM
+  enable in the idle window; flat timing of both levels (setup +10.5 ps at
+  ports and +20.9 ps at registers at SS, hold +8.1 ps at registers and
+  +12.1 ps at ports at FF) and the drop map of both levels at 1.25 x full
+  load (1.110% VDD, 0.940% VSS against 3%, estimate) (`runs/release_1_2.rst`,
+  section 11.8).
 - Added tests in `tests/extra` (`make check-extra`): every leaf of the
   tile's sample input holds with `smp_valid` low, and at the top a ring
   reset in the answer's loss window, a core reset around a LOG_LOST read
@@ -272,9 +287,22 @@ Release 1.2, open:
 - The tile mutant that holds leaf 2's enable at 1 still survives in the
   sign-off's count. The added tile test catches it, but reads inside the
   tile, which a sign-off bench may not.
-- Margins at the top: setup at SS is +4.4 ps, under 1.1's +9.1 ps (hold
-  +9.5 ps); the mean `clk` arrival at FF is 1.1 ps above the goal's lower
-  bound.
+- Margins at the top: the mean `clk` arrival is 1.6 ps above the goal's
+  lower bound at SS and 1.9 ps above it at FF; the top's gated flops are
+  92.4% against 92%, the six new synchronizer flops of the BIST status
+  being ungated.
+- The sign-off bench keeps its 12 runs and does not run `bist_status`;
+  the mend is tested by `make check-mend-1-2` alone. In a simulation
+  without delays, `bist_status` cannot see the order of done and the last
+  fail bit; only the status crossing bench, with its skews, does. A core
+  reset that clears the fail bits at its first edge is caught by
+  `bist_status` alone, and a start that clears none by `bist_status`
+  alone.
+- The released 1.0 and 1.1 sign-off configurations still take the BIST
+  fail bits as a crossing on its reason alone ("change only while the test
+  runs"), which the fault above shows untrue of those releases; they stay
+  as released. The constraints' comment on that crossing ("the fail bits
+  are held while they settle") is unchanged and holds for 1.2.
 - No change in the 1.1 ECO scripts or patches became unneeded with the new
   layout: the 1.1 ECO still makes the 1.1 levels, whose routed databases
   hold the 1.2 outline and pins.
